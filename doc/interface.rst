@@ -1,0 +1,646 @@
+Interface
+=========
+
+The range-cube writer is seen from outside as ``rcw_top``. It takes range
+bins on the ``fft_`` port, returns bins in corner-turn order on the ``dop_``
+port, and is configured over the ``cfg_`` register port. This document gives
+every port of both levels, the register map, and the outcome wherever two
+requests can meet on one address or resource. The data formats, the
+compression arithmetic and the derivations are in the plan (doc/plan.rst).
+
+All data ports are synchronous to the rising edge of ``clk_core``, except the
+register port, which is synchronous to ``clk_cfg``. A transfer on a
+valid/ready pair takes place at a rising edge at which both are high. Cycle
+numbers below count rising edges of ``clk_core``.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``NUM_BINS``
+     - 64 to 128, set in ``rcw_top``
+     - range bins per chirp, and the frame budget of ``NUM_BINS`` x 64 bits
+       per chirp and partition
+   * - chirps per frame
+     - 16
+     - fixed
+   * - ``RD_LATENCY``
+     - 7
+     - cycles from ``rd_valid`` to ``rsp_valid`` at a partition
+   * - ``WFIFO_DEPTH``
+     - 40
+     - write FIFO entries per partition
+   * - scan chains
+     - 16 per partition, 32 of the top's own
+     - ``test_scan_in`` and ``test_scan_out`` widths
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - north
+     - core clock, 103 MHz (9.708 ns)
+   * - ``clk_cfg``
+     - in
+     - 1
+     - north
+     - register port clock, 25 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - north
+     - core reset, active low, asserted asynchronously
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - north
+     - register port reset, active low, asserted asynchronously
+   * - ``fft_valid``
+     - in
+     - 1
+     - west
+     - a range bin is offered
+   * - ``fft_ready``
+     - out
+     - 1
+     - west
+     - registered; the bin is accepted at an edge where both are high
+   * - ``fft_data``
+     - in
+     - 512
+     - west
+     - channel c in bits [32c+31:32c] as {Q, I}, 16-bit two's complement
+   * - ``fft_sof``
+     - in
+     - 1
+     - west
+     - first beat of a frame (bin 0 of chirp 0)
+   * - ``fft_eoc``
+     - in
+     - 1
+     - west
+     - last beat of a chirp (bin ``NUM_BINS`` - 1)
+   * - ``dop_req_valid``
+     - in
+     - 1
+     - east
+     - a corner-turn request is offered
+   * - ``dop_req_ready``
+     - out
+     - 1
+     - east
+     - registered; the request is accepted at an edge where both are high
+   * - ``dop_req_bin``
+     - in
+     - 7
+     - east
+     - range bin of the request
+   * - ``dop_req_release``
+     - in
+     - 1
+     - east
+     - this request is the last one for its frame buffer
+   * - ``dop_valid``
+     - out
+     - 1
+     - east
+     - an output beat is offered
+   * - ``dop_ready``
+     - in
+     - 1
+     - east
+     - the Doppler engine takes the beat
+   * - ``dop_data``
+     - out
+     - 256
+     - east
+     - eight channels, channel k of the beat in bits [32k+31:32k] as {Q, I}
+   * - ``dop_last``
+     - out
+     - 1
+     - east
+     - last beat of a request (beat 31)
+   * - ``cfg_req``
+     - in
+     - 1
+     - north
+     - access request, held until ``cfg_ack`` is high
+   * - ``cfg_write``
+     - in
+     - 1
+     - north
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 8
+     - north
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - north
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - north
+     - access done, held until ``cfg_req`` is low
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - north
+     - read data, valid while ``cfg_ack`` is high after a read
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - scan test mode
+   * - ``test_scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mbist``
+     - in
+     - 1
+     - west
+     - memory test mode, sampled while ``rst_core_n`` is low
+   * - ``test_scan_in``
+     - in
+     - 96
+     - west
+     - chain inputs; bits [16p+15:16p] feed partition p, bits [95:64] the
+       top's own chains
+   * - ``test_scan_out``
+     - out
+     - 96
+     - east
+     - chain outputs, in the same order
+   * - ``test_mbist_done``
+     - out
+     - 1
+     - east
+     - the memory test has finished
+   * - ``test_mbist_fail``
+     - out
+     - 1
+     - east
+     - the memory test found a fault in any bank
+
+Input port
+~~~~~~~~~~
+
+One beat carries one range bin of all 16 channels. Beats of a frame come in
+the order bin 0 to ``NUM_BINS`` - 1 of chirp 0, then of chirp 1, up to chirp
+15. ``fft_sof`` is high on the first beat of the frame only, and ``fft_eoc``
+on the last beat of each chirp only.
+
+``fft_ready`` is a register. It is low in the cycle after every accepted beat,
+so at most one beat is accepted every two cycles. It is also low while any
+partition's write FIFO is almost full, while no frame buffer is free for a
+new frame, while a beat would be written into a chirp of a released buffer
+that the release request has not yet read (see Frame buffers), during a core
+reset and in MBIST mode. At the sustained rate of one beat every two cycles
+with any width table within the budget, ``fft_ready`` falls only between
+frames, when no buffer is free.
+
+After a core reset the input port is hunting. It accepts and discards beats
+until one with ``fft_sof`` high, which starts a frame. A frame that breaks the
+framing rules is abandoned: the error bit is set, the frame buffer returns to
+empty without being marked full, and the port hunts again. The framing rules
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``fft_sof`` high on a beat other than the first of a frame
+     - ``FRAMING.sof`` set; the current frame is abandoned and this beat starts
+       a new frame
+   * - ``fft_sof`` low on the beat after a complete frame, or while hunting
+     - beat discarded; ``FRAMING.sof`` set, except while hunting after reset
+   * - ``fft_eoc`` low on bin ``NUM_BINS`` - 1, or high on any other bin
+     - ``FRAMING.eoc`` set; the frame is abandoned, this beat discarded, and
+       the port hunts
+
+Output port
+~~~~~~~~~~~
+
+A request names a bin and returns its 16 chirps in order, two beats per
+chirp, 32 beats in all. Beat 2n carries channels 0 to 7 of chirp n, beat
+2n + 1 channels 8 to 15, and ``dop_last`` is high on beat 31. Beats of
+successive requests follow in the order the requests were accepted.
+``dop_data`` is held while ``dop_valid`` is high and ``dop_ready`` low.
+
+``dop_req_ready`` is a register. It is high when the request queue (two
+entries) has room and a frame buffer is open for reading (see Frame
+buffers). A request whose bin is ``NUM_BINS`` or above is accepted, returns
+32 beats of zero samples, and sets ``FRAMING.bin``.
+
+The corner-turn latency is counted from the cycle in which a request is
+accepted to the cycle in which its first beat is offered on ``dop_valid``.
+It is 12 cycles when the request queue and the response buffer are empty,
+``dop_ready`` is high and the request does not wait for a frame to be
+completely written. The bound is 13.
+
+At the sustained rate, requests arrive back to back and ``dop_ready`` is
+high. The output then delivers one bin-chirp every two cycles, without a gap
+between requests or at a frame buffer swap.
+
+Register port
+~~~~~~~~~~~~~
+
+An access is a four-phase handshake on ``clk_cfg``. The host drives
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``, holds
+them until ``cfg_ack`` is high, then lowers ``cfg_req``. The block lowers
+``cfg_ack`` after it has seen ``cfg_req`` low. A new access may start once
+``cfg_ack`` is low. ``cfg_rdata`` holds the read data while ``cfg_ack`` is
+high. The register file is in ``clk_core``, so an access takes about six
+``clk_cfg`` cycles. A write to ``COMMIT`` is acknowledged only after the
+check and the copy have finished.
+
+Register map
+~~~~~~~~~~~~
+
+Word addresses on ``cfg_addr``. Unused addresses read as zero and ignore
+writes. Reset values apply after a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5243_01nn
+     - bits [7:0] ``NUM_BINS`` (0x80 for 128), bits [31:8] 0x524301
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - 0
+     - [1:0] state of buffer 0, [3:2] state of buffer 1 (0 empty, 1 writing,
+       2 full, 3 reading), [4] input hunting, [5] MBIST mode, [6] MBIST done,
+       [7] MBIST fail
+   * - 0x02
+     - ``FRAMING``
+     - RW1C
+     - 0
+     - sticky error bits: [0] ``sof``, [1] ``eoc``, [2] ``bin``; writing 1
+       clears a bit
+   * - 0x03
+     - ``COMMIT``
+     - RW
+     - 0
+     - write: check the staging table and copy it to the committed table;
+       read: [0] last commit rejected for a width outside 4 to 12, [1] last
+       commit rejected over the budget, [28:16] bits per chirp of the
+       committed table
+   * - 0x04
+     - ``MBIST``
+     - RO
+     - 0
+     - [15:0] fail flag of bank k of partition p at bit 4p + k, [16] done,
+       [17] fail
+   * - 0x05
+     - ``FRAMES``
+     - RO
+     - 0
+     - [15:0] frames written, [31:16] frame buffers released, both wrapping
+   * - 0x10 to 0x1F
+     - ``STAGE[i]``
+     - RW
+     - 0x7777_7777
+     - staging widths of bins 8i to 8i + 7, bin 8i + j in bits [4j+3:4j]
+   * - 0x20 to 0x2F
+     - ``TABLE[i]``
+     - RO
+     - 0x7777_7777
+     - committed widths, in the same layout
+
+Entries of ``STAGE`` and ``TABLE`` at bins of ``NUM_BINS`` and above read as
+zero and ignore writes. The reset table holds width 7 in every bin, which is
+60 bits a bin and lies within the budget.
+
+A commit checks every staging entry in turn, one bin a cycle, for a width
+from 4 to 12 and for the budget. When both hold, the staging table is copied
+into the committed table in one cycle and both error bits of ``COMMIT`` are
+cleared. Otherwise the matching error bit is set and the committed table is
+unchanged. The next frame to start takes the committed table.
+
+Partition ports
+---------------
+
+Every partition input other than ``clk_core``, ``rst_n`` and the test
+controls is registered at the partition's edge, and every output comes from
+a register. All pins lie on the south edge, inputs on its western half and
+outputs on its eastern half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset from the top's reset pipeline, asserted asynchronously, released
+       in the same cycle at every partition
+   * - ``wr_valid``
+     - in
+     - 1
+     - a block is written
+   * - ``wr_samples``
+     - in
+     - 128
+     - four channels, channel j as {Q, I} in bits [32j+31:32j]
+   * - ``wr_width``
+     - in
+     - 4
+     - mantissa width w of the block, 4 to 12
+   * - ``wr_bank``
+     - in
+     - 2
+     - bank of the block's chirp (chirp mod 4)
+   * - ``wr_addr``
+     - in
+     - 10
+     - word address in the bank of the block's first word
+   * - ``wr_offset``
+     - in
+     - 6
+     - bit offset of the block in that word
+   * - ``wr_pad``
+     - in
+     - 1
+     - emit the word being filled before this block, which starts a new word
+   * - ``wr_flush``
+     - in
+     - 1
+     - last block of a chirp: emit the word being filled after this block
+   * - ``wr_frame_end``
+     - in
+     - 1
+     - last block of a frame: its last word carries the frame-end marker
+   * - ``wr_almost_full``
+     - out
+     - 1
+     - the write FIFO is at or above its threshold
+   * - ``wr_done``
+     - out
+     - 1
+     - one-cycle pulse when the word with the frame-end marker has been
+       written to its bank
+   * - ``rd_valid``
+     - in
+     - 1
+     - a read command
+   * - ``rd_bank``
+     - in
+     - 2
+     - bank
+   * - ``rd_addr``
+     - in
+     - 10
+     - word address of the block's first word
+   * - ``rd_offset``
+     - in
+     - 6
+     - bit offset of the block in that word
+   * - ``rd_width``
+     - in
+     - 4
+     - mantissa width of the block
+   * - ``rd_two_words``
+     - in
+     - 1
+     - the block continues in the word at ``rd_addr`` + 1
+   * - ``rsp_valid``
+     - out
+     - 1
+     - restored samples of a read, ``RD_LATENCY`` cycles after its command
+   * - ``rsp_data``
+     - out
+     - 128
+     - four channels, channel j as {Q, I} in bits [32j+31:32j]
+   * - ``bist_enable``
+     - in
+     - 1
+     - memory test mode; drives the banks' ``A_BIST_EN`` through a register
+   * - ``bist_write``
+     - in
+     - 1
+     - write the pattern to ``bist_addr`` in all four banks
+   * - ``bist_read``
+     - in
+     - 1
+     - read ``bist_addr`` in all four banks
+   * - ``bist_addr``
+     - in
+     - 10
+     - word address
+   * - ``bist_pattern``
+     - in
+     - 1
+     - data background: every bit of the word written, or expected
+   * - ``bist_compare``
+     - in
+     - 1
+     - with ``bist_read``: compare the data read with the pattern
+   * - ``bist_fail``
+     - out
+     - 4
+     - sticky per bank: a compared read differed; cleared by reset
+   * - ``test_mode``
+     - in
+     - 1
+     - scan test mode
+   * - ``test_scan_en``
+     - in
+     - 1
+     - scan shift enable and clock gate test enable
+   * - ``test_scan_in``
+     - in
+     - 16
+     - chain inputs
+   * - ``test_scan_out``
+     - out
+     - 16
+     - chain outputs
+
+Write command
+~~~~~~~~~~~~~
+
+A write command carries one block, that is one bin of one chirp for the
+partition's four channels. Commands come at most every second cycle. The
+top computes the block's place in the chirp's bit stream, so the partition
+only compresses, packs and stores:
+
+* The block is 4 + 8w bits. It occupies bits ``wr_offset`` and up of word
+  ``wr_addr`` and, where ``wr_offset`` + 4 + 8w > 64, the low bits of word
+  ``wr_addr`` + 1 in the same bank. It never reaches a third word.
+* A command with ``wr_offset`` = 0 and ``wr_pad`` = 0 starts a chirp, and
+  drops any partly filled word. With ``wr_pad`` = 1 the partly filled word
+  is emitted first, unchanged in its unused bits.
+* A word is emitted to the write FIFO as soon as its 64 bits are filled,
+  and with ``wr_flush`` the partly filled word is emitted after the block.
+  Unused bits of an emitted word are zero.
+* With ``wr_frame_end`` the last word that this command emits carries the
+  frame-end marker. ``wr_done`` pulses once that word has been written.
+
+Read command
+~~~~~~~~~~~~
+
+A read command names one block. The partition reads word ``rd_addr`` of bank
+``rd_bank`` one cycle after the command is registered, and word
+``rd_addr`` + 1 in the next cycle where ``rd_two_words`` is set. Reads take
+the bank before the write FIFO, so their timing is fixed: ``rsp_valid`` is
+high exactly ``RD_LATENCY`` cycles after ``rd_valid``, and ``rsp_data``
+carries the restored samples. There is no back-pressure on ``rsp_``. The top
+issues at most one read command every two cycles, and two commands in a row
+never name the same bank.
+
+Memory test port
+~~~~~~~~~~~~~~~~
+
+The ``bist_`` inputs drive all four banks at once. An operation at the port
+reaches the banks after a fixed number of register stages, and the result of
+a compared read reaches ``bist_fail`` a fixed number of cycles later.
+``bist_enable`` changes only while the partition is in reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Read command and write FIFO head on one bank in one cycle
+     - the read is carried out, the write waits; the FIFO keeps its order
+   * - Read of a word that is still in the write FIFO
+     - cannot occur: requests are accepted for a frame once its last beat is
+       accepted, chirp 15 commands wait for ``wr_done`` from all four
+       partitions, and the words of chirps 0 to 14 have reached their banks
+       before the frame's last beat (see the plan)
+   * - Write into a released buffer against the release request's reads
+     - the writer is held until the release request's read command for the
+       same chirp has been issued; the read reaches the bank first
+   * - Commit against a frame start
+     - a frame whose first beat is accepted after ``cfg_ack`` has risen for
+       the commit uses the new table; one accepted before ``cfg_req`` rose
+       uses the old table; in between the order is free, and the frame uses
+       one table or the other, never a mixture
+   * - Staging write during a commit
+     - cannot occur: the commit is acknowledged only after its copy, and the
+       port carries one access at a time
+   * - Commit while both buffers are busy
+     - allowed; frames in progress and frames being read keep their own
+       tables
+   * - Request against release
+     - a request is bound to the open buffer when it is accepted; after a
+       release request, no request is accepted until the other buffer is
+       full
+   * - Writer against reader at a swap
+     - a buffer becomes readable in the cycle after its last beat is
+       accepted; the released buffer becomes free for the writer once the
+       release request's chirp 0 command has been issued
+   * - Register access against ``rst_core_n``
+     - no access is acknowledged while the core is in reset; an access in
+       flight is carried out once the core has left reset; writes are safe
+       to repeat
+   * - Register access against ``rst_cfg_n``
+     - the register port's handshake is cleared; an access whose request the
+       core has already taken is completed in the core and its acknowledge
+       discarded
+   * - Memory test against functional traffic
+     - in MBIST mode ``fft_ready``, ``dop_req_ready`` and ``dop_valid`` stay
+       low; ``cfg_`` reads work and writes to ``STAGE`` and ``COMMIT`` are
+       ignored
+   * - Core reset in mid-traffic
+     - ``fft_ready``, ``dop_req_ready`` and ``dop_valid`` fall asynchronously
+       and stay low until the reset has passed the partitions' reset
+       pipeline; frames and requests in progress are lost, both buffers are
+       empty, and the committed table returns to its reset value
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and released
+through a two-stage synchronizer in each clock domain. Each reset is
+synchronized into both domains, so either reset clears both sides of the
+register handshake. The core reset reaches the partitions through a
+pipeline of equal depth, and the core ports accept nothing until the last
+stage has been released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - First access after release
+   * - ``rst_core_n``
+     - 2 ``clk_cfg`` cycles (80 ns)
+     - ``fft_``, ``dop_req_`` ports: ready rises at most 8 ``clk_core``
+       cycles after the release; register port: acknowledged within 4
+       ``clk_cfg`` cycles plus the access time
+   * - ``rst_cfg_n``
+     - 2 ``clk_cfg`` cycles (80 ns)
+     - register port: a request in the first ``clk_cfg`` cycle after the
+       release is carried out
+
+Both clocks must run while a reset is low.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``test_scan_en``
+     - ``test_mbist``
+   * - func
+     - 0
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+     - 0
+   * - mbist
+     - 0
+     - 0
+     - 1
+
+MBIST runs March C- on all 16 banks at once when the core leaves reset with
+``test_mbist`` high. ``test_mbist_done`` rises when it ends, and
+``test_mbist_fail`` with it where any bank failed. Both hold until the next
+core reset. In ``test_mode`` the reset synchronizers are bypassed, so that
+``rst_core_n`` and ``rst_cfg_n`` control every register directly.

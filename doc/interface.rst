@@ -6,7 +6,7 @@ bins on the ``fft_`` port, returns bins in corner-turn order on the ``dop_``
 port, and is configured over the ``cfg_`` register port. This document gives
 every port of both levels, the register map, and the outcome wherever two
 requests can meet on one address or resource. The data formats, the
-compression arithmetic and the derivations are in the plan (doc/plan.rst).
+compression arithmetic and the derivations are in the Plan.
 
 All data ports are synchronous to the rising edge of ``clk_core``, except the
 register port, which is synchronous to ``clk_cfg``. A transfer on a
@@ -238,6 +238,19 @@ are:
    * - ``fft_eoc`` low on bin ``NUM_BINS`` - 1, or high on any other bin
      - ``FRAMING.eoc`` set; the frame is abandoned, this beat discarded, and
        the port hunts
+
+Port timing
+~~~~~~~~~~~
+
+The range FFT and the Doppler engine clock their port registers at 5.1 ns
+insertion delay from the common clock source at the slow corner, while this
+block's port registers are planned at 4.3 ns. The 0.8 ns difference is
+allowed for in the port constraints: it is added to the input delay of the
+``fft_`` and ``dop_`` inputs for setup, and subtracted from the minimum
+output delay of the ``fft_`` and ``dop_`` outputs for hold. At the fast
+corner the difference is scaled by the ratio of fast to slow clock buffer
+delay. The budgets themselves are 3.9 ns at the FFT port and 4.4 ns at the
+Doppler port, counted from the mean clock arrival at the port registers.
 
 Output port
 ~~~~~~~~~~~
@@ -512,6 +525,9 @@ only compresses, packs and stores:
   Unused bits of an emitted word are zero.
 * With ``wr_frame_end`` the last word that this command emits carries the
   frame-end marker. ``wr_done`` pulses once that word has been written.
+  ``wr_frame_end`` is only set together with ``wr_flush``.
+* ``wr_pad`` is only set on a block that starts a new word while a partly
+  filled word is held, and ``wr_offset`` is nonzero only while one is held.
 
 Read command
 ~~~~~~~~~~~~

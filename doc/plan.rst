@@ -12,7 +12,8 @@ and holds four banks. It is hardened once and placed four times. The top
 ``rcw_top`` holds the control shared by all channels: the input port, the
 width tables and write addresses, the frame buffers, the read scheduler, the
 response buffer and output merge, the register port, the MBIST controller
-and reset control. Ports and registers are given in doc/interface.rst.
+and reset control. Ports and registers are given in the Interface document,
+and the floorplan, power grid, clock trees and scan in Physical design.
 
 Data formats
 ------------
@@ -133,7 +134,7 @@ Full is declared at the last beat, ahead of the last words reaching the
 banks. Each partition reports ``wr_done`` when the word carrying the frame-end
 marker has been written, and the read scheduler holds every chirp 15 command
 of the buffer until all four partitions have reported. Chirps 0 to 14 need
-no such wait: the last word of chirp 14 enters the write FIFO about 9 cycles
+no such wait: the last word of chirp 14 enters the write FIFO about 11 cycles
 after its beat, which is at least 2 x ``NUM_BINS`` = 128 cycles before the
 frame's last beat, and the FIFO (40 words, drained at 0.75 words a cycle or
 more while reads take a quarter of each bank) empties in at most 54 cycles.
@@ -152,7 +153,7 @@ The released buffer is handed to the writer once the release request's
 chirp 0 command has been issued. From then on the writer may accept a beat
 of chirp n into that buffer only once the release request's chirp n command
 has been issued. The command reaches the bank at the partition 2 cycles
-after it is issued, and a write reaches the write FIFO about 9 cycles after
+after it is issued, and a write reaches the write FIFO about 11 cycles after
 its beat is accepted and cannot overtake a read, so the old block is read
 before it is overwritten, whatever the output's back-pressure. At full rate
 on both sides the release request has issued all 16 commands within 32
@@ -205,13 +206,16 @@ budget is 39 bins at 12 bits followed by 89 at 4 bits. Over the wide zone
 of 78 cycles the FIFO drains 0.75 words a cycle, so the backlog grows by
 0.25 a cycle to about 20 words, plus a word or two of chirp-end flush.
 
-``wr_almost_full`` is asserted when the FIFO holds ``WFIFO_DEPTH`` - 13 = 27
-or more words. From the cycle in which the count reaches that threshold,
-the flag takes one cycle to the partition's output register and one to the
-top's ``fft_ready`` register; beats accepted up to then and those in the
-write pipeline still arrive, at most six beats, two words each, and one
-flush word. The remaining 13 entries cover them. The worst table's backlog
-of about 21 words stays below the threshold, so the input does not stall.
+``wr_almost_full`` is a register that is set when the FIFO holds 26 or more
+words. It rises at the edge at which the count reaches 26, and the top's
+``fft_ready`` register falls one edge later, so a beat can still be accepted
+at that edge. A beat takes 11 cycles from acceptance to the packer's output
+(5 stages in the top, 6 in the partition), so at most six beats are still
+on their way. They bring at most 13 words, two each and one chirp-end
+flush, and the packer's output queue holds at most one more. 26 + 14 = 40,
+so the FIFO cannot overflow even if the banks take nothing. The worst
+table's backlog of about 21 words stays below the threshold, so the input
+does not stall.
 
 Read path
 ---------
@@ -320,7 +324,7 @@ stale acknowledge is never seen. The flops that hold the address and data
 of an access are not reset. An access in flight when the core is reset is
 carried out after the core has left reset. The partitions leave reset in
 the same cycle, because they get one synchronized reset through pipelines
-of equal depth. Minimum reset lengths are in doc/interface.rst.
+of equal depth. Minimum reset lengths are given in the Interface document, section Resets.
 
 In MBIST mode the functional ports accept nothing. Each bank's A_BIST_EN
 comes from a register that follows ``bist_enable``, which the top loads from

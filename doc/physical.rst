@@ -1,0 +1,516 @@
+Physical design
+===============
+
+The range-cube writer is built in IHP SG13G2 as two levels. The partition
+``rcw_part`` is hardened once, with four banks and the logic of four
+channels, and is placed four times in the top ``rcw_top``. The partition
+routes on Metal1 to Metal5. The top adds TopMetal1 and TopMetal2, which
+carry its supply grid over the partitions. Sizes below are derived from the
+plan's estimates. Where a run replaces an estimate, the measured figure is
+recorded in runs/ and the derivation is repeated with it.
+
+Partition floorplan
+-------------------
+
+Core size
+~~~~~~~~~
+
+The partition is a 3:2 rectangle at 52% utilization, counted as cells and
+macros over the core. The cells are estimated at 0.6 mm² after repair,
+write FIFO included. Each bank (``RM_IHPSG13_1P_1024x64_c2_bm_bist``) is
+784.48 x 336.46 µm, so the four take 1.056 mm². The core needs
+(0.6 + 1.056) / 0.52 = 3.18 mm², which at 3:2 is 2190 x 1460 µm
+(3.197 mm², 51.8% utilized). The cell area is the plan's estimate. The area
+after repair from the first synthesis and placement, recorded in runs/,
+replaces it, and the core is resized at the same ratio and utilization.
+
+Regions
+~~~~~~~
+
+The banks form a 2 x 2 block against the north edge. The northern pair is
+placed R0 and the southern pair MX. A bank has its 350 signal pins on Metal2
+along one long edge, so in this arrangement every bank pin faces a shared
+channel between the two rows. Coordinates below are from the south-west
+corner of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (µm)
+     - y (µm)
+     - Contents
+   * - stream band
+     - 0 to 2190
+     - 0 to 637
+     - input registers, compressor, packer and write FIFO in the west,
+       expander and output registers in the east
+   * - west corridor
+     - 0 to 290
+     - 637 to 1460
+     - write path from the FIFO to the channel
+   * - east corridor
+     - 1900 to 2190
+     - 637 to 1460
+     - read path from the channel to the expander
+   * - southern banks (MX)
+     - 290 to 1074 and 1116 to 1900
+     - 637 to 974
+     - banks 2 and 3
+   * - channel
+     - 290 to 1900
+     - 974 to 1124
+     - bank controller, DOUT capture registers, BIST port, extractor
+   * - northern banks (R0)
+     - 290 to 1074 and 1116 to 1900
+     - 1124 to 1460
+     - banks 0 and 1
+   * - gap between the bank columns
+     - 1074 to 1116
+     - 637 to 1460
+     - routing only
+
+The channel is 150 µm high. Its cells are about 0.08 mm² (some 600 bank
+input and capture registers, the extractor's two-word join and shifter, and
+the BIST compare), which fill about 100 µm of its 1610 µm length at 50%
+density. At the channel's centre about 330 nets run east to west (the write
+word and address of the eastern banks, the western banks' read data and the
+extractor's result). On Metal3 and Metal5 at 0.42 µm pitch they need about
+70 µm, under half of the channel's horizontal tracks, which leaves room for
+the Metal5 supply straps and the escape of 1400 bank pins.
+
+The corridors take the width that the bank block leaves,
+(2190 - 2 x 784.48 - 41) / 2 = 290 µm. The write and read paths each need
+under 200 vertical tracks there, so the corridors hold logic as well. The
+41 µm gap between the bank columns is too narrow for logic between two
+macros and is blocked for placement. It keeps about 170 vertical tracks of
+Metal2 and Metal4 between the channel and the stream band. Every other gap
+narrower than 50 µm between a bank and another bank or the core edge is
+blocked in the same way.
+
+Pins
+~~~~
+
+All pins lie on the south edge, on Metal2 and Metal4. The 213 inputs,
+clock and reset included, take the western half and the 151 outputs the
+eastern half, each ordered along the edge like its partner logic in the
+spine. ``clk_core`` sits at the middle of the edge. Mirroring about x keeps
+this order in the southern row of the top.
+
+Top floorplan
+-------------
+
+The four partitions sit in two rows on either side of a horizontal spine.
+The northern row (``u_part0`` west, ``u_part1`` east) is placed R0 and the
+southern row (``u_part2`` west, ``u_part3`` east) MX, so every partition's
+pin edge faces the spine. The spine holds all of the top's own logic in
+data-flow order, from the FFT port at its west end to the Doppler port at
+its east end.
+
+Spine and channels
+~~~~~~~~~~~~~~~~~~
+
+The spine's height is set by the west edge, which carries the 516 FFT pins
+and 99 test inputs. With a pin on every second 0.42 µm track of Metal3 and
+Metal5 (0.84 µm pitch), the 615 pins need 308 x 0.84 = 259 µm. About 20 µm
+at each end keeps them clear of the partitions' corners, so the spine is
+300 µm. The east edge needs less (366 pins, 154 µm). The spine's 1.32 mm²
+holds the top's cells, about 0.5 mm² if they average the partition's cell
+size (an estimate until the first synthesis, recorded in runs/), at about
+40%. About 650 nets cross its centre from west to east, under half of its
+Metal3 and Metal5 tracks.
+
+The two columns are 30 µm apart in both rows. The channel between
+``u_part0`` and ``u_part1`` brings the register port, both clocks and both
+resets from the north edge down to the spine. Its 79 nets take 64% of the
+124 vertical tracks that Metal2 and Metal4 have in 30 µm. The channels keep
+standard-cell rows, so the clock and the register port can be buffered
+along them. The partitions also keep 30 µm from the west and east die
+edges.
+
+Margins of 100 µm along the north and south edges carry the supply buses.
+The north edge pins (79, on Metal2 and Metal4 at 0.96 µm pitch) span about
+40 µm above the central channel and turn into it within the margin.
+
+Die size
+~~~~~~~~
+
+The die is 30 + 2190 + 30 + 2190 + 30 = 4470 µm wide and
+100 + 1460 + 300 + 1460 + 100 = 3420 µm high, 15.29 mm². The spine runs
+from y = 1560 to 1860 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner (µm)
+     - Orientation
+   * - ``u_part0``
+     - (30, 1860)
+     - R0
+   * - ``u_part1``
+     - (2250, 1860)
+     - R0
+   * - ``u_part2``
+     - (30, 100)
+     - MX
+   * - ``u_part3``
+     - (2250, 100)
+     - MX
+
+Power grid
+----------
+
+The five VDD and five VSS taps, three of each on the north edge and two on
+the south edge, are where the pad ring's straps land. Their positions are
+fixed at RTL freeze and recorded with the top's floorplan, and they are the
+sources of every IR run of the top. The top's analysis sees a partition only
+at its pins, so the top must carry the current from north to south over the
+partitions in its own metal. The partition therefore stops at Metal5,
+although TopMetal1 is allowed to it.
+
+Load
+~~~~
+
+The grid is sized for the estimate below until the workload run gives the
+power from its own activity, recorded in runs/. The bank figures come from
+the macro's characterized model, 111 pJ a write and 92 pJ a read at the
+typical corner. At the frame budget a partition writes half a word a cycle,
+and at the widest widths nearly every read command takes two words, one
+every two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - banks of one partition
+     - 0.5 writes and 1.0 read a cycle, 15 mW
+   * - logic and clock of one partition
+     - 6 mW
+   * - one partition
+     - 21 mW, 17.5 mA
+   * - the top's own logic
+     - 8 mW
+   * - whole
+     - 92 mW, 77 mA at 1.2 V
+
+Budgets
+~~~~~~~
+
+Static IR drop may reach 2% of 1.2 V per rail at 1.25 times the workload's
+power. Drop is proportional to the load, so at the workload's power the
+limit is 2% / 1.25 = 1.6% (19.2 mV). The drops of the two levels lie in
+series on every path from a tap to a cell and add, so the 1.6% is shared
+out. The top gets three quarters because its current runs 1.6 mm from a bus
+to the die's centre, while no point of a partition is more than about
+70 µm of metal from a TopVia1 landing.
+
+Current density may reach 70% of the LEF limit at 1.25 times the power,
+which is 56% at the workload's power. Every strap and via belongs to one
+level, so this limit is not shared and holds at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+     - Whole
+   * - IR drop per rail, workload's power
+     - 0.4% (4.8 mV)
+     - 1.2% (14.4 mV)
+     - 1.6% (19.2 mV)
+   * - IR drop per rail, 1.25 times the power
+     - 0.5%
+     - 1.5%
+     - 2.0% (24 mV)
+   * - current density, workload's power
+     - 56% of the limit
+     - 56% of the limit
+     - 56% of the limit
+   * - current density, 1.25 times the power
+     - 70%
+     - 70%
+     - 70%
+
+Partition grid
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Extent
+   * - Metal1
+     - horizontal
+     - 0.44 µm
+     - 3.78 µm (rows)
+     - cell rails
+   * - Metal4
+     - vertical
+     - 1.6 µm
+     - 60 µm
+     - logic areas, stopped at the banks
+   * - Metal5
+     - horizontal
+     - 2.0 µm
+     - 37.8 µm
+     - whole core and across the banks, and the supply pins
+
+The Metal5 straps cross the banks' Metal4 supply pins, which are 2.81 µm
+wide and run north to south. VSS pins and four of the VDD pins run the
+full height of a bank. The other 64 VDD pins cover only the 38.8 µm next to
+the signal pins, and the ``VDDARRAY`` pins cover the rest. Both are joined
+to VDD, so a VDD strap must cross that 38.8 µm band in every bank. At a
+pitch of 37.8 µm (ten rows) VDD straps are 189.0 µm apart, within 0.2 µm of
+the distance between the two rows' bands, so the offset taken from the
+placed banks centres one strap in both. The pairs take about 12% of the
+Metal5 tracks and 6% of Metal4.
+
+At the estimated load the partition's drop stays under 0.5 mV. A bank's
+3.2 mA enters through some 600 Via4 arrays where Metal5 crosses its pins,
+and a cell's current reaches a Metal4 strap within 30 µm of rail. The drop
+along the Metal5 pins between two TopVia1 landings, which neither level's
+analysis sees, is about 0.03 mV at the 100 µm pitch of the top's straps.
+
+Top grid
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Extent
+   * - Metal1, Metal4, Metal5
+     - as in the partition
+     - as in the partition
+     - as in the partition
+     - spine and channels
+   * - TopMetal1
+     - vertical
+     - 10 µm
+     - 100 µm
+     - whole die, joined to the partitions' and the spine's Metal5 by
+       TopVia1
+   * - TopMetal2
+     - horizontal
+     - 10 µm
+     - 200 µm
+     - whole die, joined to TopMetal1 by TopVia2
+   * - TopMetal2 buses
+     - horizontal
+     - 40 µm
+     - one VDD and one VSS bus in each margin
+     - north and south margins, joined to the taps
+
+Each partition has about 800 TopVia1 landings per rail. The estimate below
+assumes evenly spread taps, with the north bus carrying three fifths of the
+current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Drop at 77 mA
+   * - north bus (46 mA, taps 1490 µm apart)
+     - 1.0 mV
+   * - south bus (31 mA, taps 2235 µm apart)
+     - 1.6 mV
+   * - TopMetal1 between the buses (3220 µm, 0.21 ohm per square)
+     - 1.5 mV
+   * - TopVia1 and TopVia2 arrays
+     - 0.1 mV
+   * - worst path
+     - 3.2 mV (0.27%)
+
+The rest of the 14.4 mV share is held for the real tap positions and the
+measured power. If both south taps lay together at the middle of the edge,
+the south bus alone would drop about 6 mV, and the TopMetal2 straps would
+have to spread the load. At the
+estimated load the metal runs at about 1% of its current limit and the most
+loaded vias at under 20%, even with the LEF's cut limits taken per unit cut
+area.
+
+Clock trees
+-----------
+
+Both clocks enter on the north edge above the central channel. ``clk_core``
+runs down the channel to the centre of the spine, where it splits west and
+east to the four partition clock pins and to the top's own registers. The
+register port's ``clk_cfg`` side sits in the spine at the foot of the
+channel, and ``clk_cfg`` reaches only that logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Insertion
+     - Skew
+   * - partition
+     - 2.0 ns from its ``clk_core`` pin to every register and bank clock pin
+     - 0.4 ns
+   * - top
+     - 2.3 ns to the partition clock pins, 4.3 ns to its own registers
+     - 0.3 ns
+   * - whole
+     - 4.3 ns planned, 5.1 ns limit
+     - 0.7 ns planned, 0.8 ns limit
+
+A partition's tree starts at the middle of its south edge. The bank clock
+pins are about 1.55 mm of route away (1.12 mm north to the northern banks
+and 0.42 mm along them), and the farthest register, in a corridor by the
+north edge, about 2.5 mm. Each bank's ``A_CLK`` and ``A_BIST_CLK`` pins lie
+1.5 µm apart at the middle of its pin edge and are driven by one leaf
+buffer. The 2.0 ns and 0.4 ns are the plan's estimates until the
+partition's tree is built, and its measured figures are recorded in runs/.
+
+The top's tree reaches the partition pins over about 3.0 mm (1.7 mm down
+the channel and 1.1 mm along the spine to each side), in 2.3 ns. The top's
+own registers are balanced to the partitions' registers at
+2.3 + 2.0 = 4.3 ns, not to the partition pins. The tree is built with each
+partition pin's measured insertion delay as the delay of that sink, so the
+balance holds whatever the partitions measure.
+
+The 0.8 ns between the planned 4.3 ns and the 5.1 ns limit covers the 5%
+late derate (0.22 ns), the difference between the partitions' estimated
+and measured trees, and the top's detailed routing. The skews of the two
+levels add to 0.7 ns against the 0.8 ns limit. Insertion and skew across
+the hierarchy are measured by the flat timing script.
+
+Both neighbours are built to 5.1 ns insertion, so their port registers are
+clocked 0.8 ns after the top's mean arrival of 4.3 ns.
+
+Timing between the levels
+-------------------------
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port other than the clock, reset and test controls is
+registered at the partition's edge, so every net between the levels runs
+from a register to a register. The period less uncertainty, 9.408 ns, is
+split as below. The -min values allow for port registers up to 0.3 ns from
+the mean arrival at either level. The top places a register of each
+command and response path within about 2.5 mm of the partition pins it
+serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Top's share
+     - Partition's share
+     - Partition SDC
+   * - into the partition (``wr_``, ``rd_``, ``bist_``)
+     - 6.0 ns, clock to output of a spine register and the route
+     - 3.4 ns, pin to edge register
+     - input -max 6.0 ns, -min -0.3 ns
+   * - out of the partition (``wr_almost_full``, ``wr_done``, ``rsp_``,
+       ``bist_fail``)
+     - 6.0 ns, the route and the setup of a spine register
+     - 3.4 ns, edge register to pin
+     - output -max 6.0 ns, -min -0.3 ns
+
+The scan ports are timed in shift mode at 40% of the 40 ns period from
+each side, like the top's test ports. ``rst_n`` is released from the top's
+reset pipeline and is timed like the other inputs.
+
+Top ports
+~~~~~~~~~
+
+Port delays count from the mean clock arrival at the top's registers. A
+neighbour's register is clocked 0.8 ns later, so its data leaves 0.8 ns
+later than the budget assumes, and it also captures 0.8 ns later. The SDC
+therefore adds 0.8 ns to the -max of every input from a neighbour and takes
+it from the -min of every output to one. The extra setup time that this
+gives the outputs is not claimed. At the fast corner both trees are shorter
+in the same proportion, so the 0.8 ns is scaled by the ratio of the top's
+mean register arrival at the fast corner to that at the slow corner,
+measured on the built tree and recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - SDC -max
+     - SDC -min
+   * - ``fft_valid``, ``fft_data``, ``fft_sof``, ``fft_eoc``
+     - input 3.9 ns
+     - 4.7 ns
+     - 0
+   * - ``fft_ready``
+     - output 3.9 ns
+     - 3.9 ns
+     - -0.8 ns
+   * - ``dop_req_valid``, ``dop_req_bin``, ``dop_req_release``,
+       ``dop_ready``
+     - input 4.4 ns
+     - 5.2 ns
+     - 0
+   * - ``dop_req_ready``, ``dop_valid``, ``dop_data``, ``dop_last``
+     - output 4.4 ns
+     - 4.4 ns
+     - -0.8 ns
+   * - ``cfg_``
+     - 20 ns each way
+     - 20 ns
+     - 0
+   * - ``test_``
+     - 40% of the period
+     - 40%
+     - 0
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is scan-replaced after the floorplan, and the chains are
+stitched by location after the first global placement. A chain holds flops
+of one clock domain, at most about 500. It never ends on the first stage of
+a synchronizer, because that flop would then drive the scan output as well
+as its second stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Chains
+     - Scan ports
+     - Flops (estimate)
+   * - partition
+     - ``clk_core``
+     - 16
+     - ``test_scan_in[15:0]``, ``test_scan_out[15:0]``
+     - about 5,500
+   * - top
+     - ``clk_core``
+     - 31
+     - bits 64 to 94 of ``test_scan_in`` and ``test_scan_out``
+     - about 10,000
+   * - top
+     - ``clk_cfg``
+     - 1
+     - bit 95
+     - register port side only
+
+A partition holds about 3,100 flops in its write FIFO (40 words of 77 bits
+with address, bank and marker), so 16 chains of 500 leave room for the
+rest. The top's registers are mostly its four width tables
+(4 x 128 x 4 bits), the offset tables of both buffers (2 x 128 x 13 bits)
+and the response buffer (6 x 512 bits). The flop counts of the first
+synthesis, recorded in runs/, replace these estimates. A partition's chains
+stay inside it, and their ports pass through the spine from the west pins
+and to the east pins without registers. A chain of 500 flops shifts in
+20 µs at 25 MHz.
+
+Register groups with an enable are gated by ``rcw_clock_gate``
+(``sg13g2_slgcp_1``), whose test enable is ``test_scan_en``, so every gate
+is open during shift.

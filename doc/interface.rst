@@ -23,7 +23,7 @@ Parameters
      - Value
      - Meaning
    * - ``NUM_BINS``
-     - 64 to 128, set in ``rcw_top``
+     - 64 in this design (64 to 128 accepted), set in ``rcw_top``
      - range bins per chirp, and the frame budget of ``NUM_BINS`` x 64 bits
        per chirp and partition
    * - chirps per frame
@@ -306,7 +306,7 @@ writes. Reset values apply after a core reset.
      - ``ID``
      - RO
      - 0x5243_01nn
-     - bits [7:0] ``NUM_BINS`` (0x80 for 128), bits [31:8] 0x524301
+     - bits [7:0] ``NUM_BINS`` (0x40), bits [31:8] 0x524301
    * - 0x01
      - ``STATUS``
      - RO
@@ -326,7 +326,7 @@ writes. Reset values apply after a core reset.
      - 0
      - write: check the staging table and copy it to the committed table;
        read: [0] last commit rejected for a width outside 4 to 12, [1] last
-       commit rejected over the budget, [28:16] bits per chirp of the
+       commit rejected over the budget, [29:16] bits per chirp of the
        committed table
    * - 0x04
      - ``MBIST``

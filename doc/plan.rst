@@ -92,8 +92,30 @@ Sizing
 
 ``NUM_BINS`` is a parameter of ``rcw_top``, 128 planned and 64 to 128
 accepted. It sets the width tables, the offset tables and the frame budget,
-and so most of the top's registers. It is set after the first synthesis to
-bring the top nearest its estimate of 14,000 cells.
+and so most of the top's registers. The first synthesis of the top alone
+(partitions as black boxes, slow corner, 9.708 ns) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_BINS``
+     - Cells
+     - Registers
+   * - 128
+     - 22,689
+     - 11,178
+   * - 64
+     - 17,187
+     - 8,766
+
+The estimate of 14,000 cells cannot be reached at any accepted value,
+because about 5,900 registers do not depend on ``NUM_BINS``: the input
+register and two write stages (1,536), the response spine register (512),
+the six response buffer entries (3,072), the merge register (512) and the
+output register (256). ``NUM_BINS`` is therefore set to 64, the value that
+comes nearest. A frame then holds 64 bins of 16 chirps, and each bank uses
+64 of the 128 words of every chirp slot. The partition came to 15,838 cells
+against its estimate of 17,000.
 
 Frame buffers
 -------------
@@ -205,13 +227,16 @@ so the bank is asked for 1.25 accesses a cycle. The worst table within the
 budget is 39 bins at 12 bits followed by 89 at 4 bits. Over the wide zone
 of 78 cycles the FIFO drains 0.75 words a cycle, so the backlog grows by
 0.25 a cycle to about 20 words, plus a word or two of chirp-end flush.
+At ``NUM_BINS`` = 64 the worst table is 19 bins at 12 bits followed by 45
+at 4 bits (4024 of 4096 bits), whose backlog is about 10 words. The FIFO
+is sized for 128 bins, so the same partition serves every accepted value.
 
 ``wr_almost_full`` is a register that is set when the FIFO holds 26 or more
 words. It rises at the edge at which the count reaches 26, and the top's
 ``fft_ready`` register falls one edge later, so a beat can still be accepted
-at that edge. A beat takes 11 cycles from acceptance to the packer's output
-(5 stages in the top, 6 in the partition), so at most six beats are still
-on their way. They bring at most 13 words, two each and one chirp-end
+at that edge. A beat takes at most 11 cycles from acceptance to the packer's
+output (the top may use 5 stages and uses 3, the partition uses 6), so at
+most six beats are still on their way. They bring at most 13 words, two each and one chirp-end
 flush, and the packer's output queue holds at most one more. 26 + 14 = 40,
 so the FIFO cannot overflow even if the banks take nothing. The worst
 table's backlog of about 21 words stays below the threshold, so the input

@@ -97,7 +97,6 @@ module rcw_reg_port (
   logic        take;
 
   assign take = (core_state == CORE_IDLE) & request_core_sync & !access_busy & !access_valid;
-  assign ack_core = (core_state == CORE_ACK);
 
   always_ff @(posedge clk_core or negedge core_port_rst_n) begin
     if (!core_port_rst_n) begin
@@ -123,6 +122,17 @@ module rcw_reg_port (
           core_state <= CORE_IDLE;
         end
       endcase
+    end
+  end
+
+  // the acknowledge enters a synchronizer, so it comes straight from a flop
+  always_ff @(posedge clk_core or negedge core_port_rst_n) begin
+    if (!core_port_rst_n) begin
+      ack_core <= 1'b0;
+    end else if ((core_state == CORE_WAIT) && access_done) begin
+      ack_core <= 1'b1;
+    end else if ((core_state == CORE_ACK) && !request_core_sync) begin
+      ack_core <= 1'b0;
     end
   end
 

@@ -1,0 +1,150 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+BUILD ?= build
+RTL ?= rtl
+# NUM_BINS overrides the RTL's default only for a trial synthesis
+NUM_BINS ?=
+
+PART := $(BUILD)/rcw_part
+TOP := $(BUILD)/rcw_top
+RTL_FILES = $(sort $(wildcard $(RTL)/*.sv))
+KIT_TCL := flow/kit.tcl
+
+.PHONY: all part top synth floorplan place ci-flow ci-equiv early early-part early-top
+.PHONY: check-floorplan check-floorplan-part check-floorplan-top check-floorplan-bad clean FORCE
+all: part top
+part: $(PART)/6_place.odb
+top: $(TOP)/6_place.odb
+synth: $(PART)/1_synth/rcw_part.v $(TOP)/1_synth/rcw_top.v
+floorplan: $(PART)/2_floorplan.odb $(TOP)/2_floorplan.odb
+place: part top
+
+# a stage is redone when the content of its inputs changes: each has a checksum file that is
+# rewritten only when the sum differs, and the stage depends on that file
+define checksum
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# partition
+
+$(PART)/synth.sum: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/rcw_part.sdc FORCE
+	$(call checksum)
+$(PART)/1_synth/rcw_part.v: $(PART)/synth.sum
+	$(call synthesize,rcw_part,$(PART)/1_synth,constraints/rcw_part.sdc,$(RTL_FILES),,)
+
+PART_STEP = FLOW_LEVEL=rcw_part FLOW_BUILD=$(PART)
+
+$(PART)/floorplan.sum: $(PART)/1_synth/rcw_part.v constraints/rcw_part.sdc $(KIT_TCL) $(wildcard flow/rcw_part/*.tcl) FORCE
+	$(call checksum)
+$(PART)/2_floorplan.odb: $(PART)/floorplan.sum $(PART)/1_synth/rcw_part.v
+	$(call layout,flow/rcw_part/floorplan.tcl,$(PART)/logs/2_floorplan.log,$(PART_STEP))
+
+$(PART)/scan.sum: $(PART)/2_floorplan.odb flow/scan_swap.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(PART)/3_scan.odb: $(PART)/scan.sum $(PART)/2_floorplan.odb
+	$(call layout,flow/scan_swap.tcl,$(PART)/logs/3_scan.log,$(PART_STEP) FLOW_FROM=2_floorplan FLOW_TO=3_scan)
+
+$(PART)/grid.sum: $(PART)/3_scan.odb flow/rcw_part/grid.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(PART)/4_grid.odb: $(PART)/grid.sum $(PART)/3_scan.odb
+	$(call layout,flow/rcw_part/grid.tcl,$(PART)/logs/4_grid.log,$(PART_STEP))
+
+$(PART)/global.sum: $(PART)/4_grid.odb constraints/rcw_part.sdc flow/global_place.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(PART)/5_global.odb: $(PART)/global.sum $(PART)/4_grid.odb
+	$(call layout,flow/global_place.tcl,$(PART)/logs/5_global.log,$(PART_STEP))
+
+$(PART)/place.sum: $(PART)/5_global.odb constraints/rcw_part.sdc flow/place.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(PART)/6_place.odb: $(PART)/place.sum $(PART)/5_global.odb
+	$(call layout,flow/place.tcl,$(PART)/logs/6_place.log,$(PART_STEP))
+
+clean:
+	rm -rf $(PART) $(TOP)
+
+# continuous integration
+
+ci-flow: $(PART)/5_global.odb
+	$(call layout,flow/check_stage.tcl,$(PART)/logs/check_4_grid.log,$(PART_STEP) FLOW_FROM=4_grid FLOW_GRID=1)
+	$(call layout,flow/check_stage.tcl,$(PART)/logs/check_5_global.log,$(PART_STEP) FLOW_FROM=5_global)
+
+# partition views for the top: an abstract and a timing model per corner
+PART_FROM ?= 6_place
+$(PART)/abstract.sum: $(PART)/$(PART_FROM).odb constraints/rcw_part.sdc flow/rcw_part/abstract.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(PART)/rcw_part.lef $(PART)/rcw_part_slow.lib &: $(PART)/abstract.sum
+	$(call layout,flow/rcw_part/abstract.tcl,$(PART)/logs/abstract_slow.log,$(PART_STEP) FLOW_FROM=$(PART_FROM) FLOW_CORNER=slow)
+$(PART)/rcw_part_typical.lib $(PART)/rcw_part_fast.lib: $(PART)/rcw_part_%.lib: $(PART)/abstract.sum
+	$(call layout,flow/rcw_part/abstract.tcl,$(PART)/logs/abstract_$*.log,$(PART_STEP) FLOW_FROM=$(PART_FROM) FLOW_CORNER=$*)
+PART_VIEWS := $(PART)/rcw_part.lef $(PART)/rcw_part_slow.lib $(PART)/rcw_part_typical.lib $(PART)/rcw_part_fast.lib
+
+# top
+
+TOP_RTL ?= $(RTL)
+TOP_RTL_FILES = $(sort $(wildcard $(TOP_RTL)/*.sv))
+
+$(TOP)/synth.sum: $(TOP_RTL_FILES) tools/synth.tcl tools/tools.mk constraints/rcw_top.sdc FORCE
+	$(call checksum,NUM_BINS=$(NUM_BINS))
+$(TOP)/1_synth/rcw_top.v: $(TOP)/synth.sum
+	$(call synthesize,rcw_top,$(TOP)/1_synth,constraints/rcw_top.sdc,$(TOP_RTL_FILES),rcw_part,$(if $(NUM_BINS),NUM_BINS $(NUM_BINS)))
+
+TOP_STEP = FLOW_LEVEL=rcw_top FLOW_BUILD=$(TOP) FLOW_PART_BUILD=$(PART)
+
+$(TOP)/floorplan.sum: $(TOP)/1_synth/rcw_top.v $(PART_VIEWS) constraints/rcw_top.sdc $(KIT_TCL) $(wildcard flow/rcw_top/*.tcl) FORCE
+	$(call checksum)
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum $(TOP)/1_synth/rcw_top.v $(PART_VIEWS)
+	$(call layout,flow/rcw_top/floorplan.tcl,$(TOP)/logs/2_floorplan.log,$(TOP_STEP))
+
+$(TOP)/scan.sum: $(TOP)/2_floorplan.odb flow/scan_swap.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP)/3_scan.odb: $(TOP)/scan.sum $(TOP)/2_floorplan.odb
+	$(call layout,flow/scan_swap.tcl,$(TOP)/logs/3_scan.log,$(TOP_STEP) FLOW_FROM=2_floorplan FLOW_TO=3_scan)
+
+$(TOP)/grid.sum: $(TOP)/3_scan.odb flow/rcw_top/grid.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP)/4_grid.odb: $(TOP)/grid.sum $(TOP)/3_scan.odb
+	$(call layout,flow/rcw_top/grid.tcl,$(TOP)/logs/4_grid.log,$(TOP_STEP))
+
+$(TOP)/global.sum: $(TOP)/4_grid.odb constraints/rcw_top.sdc flow/global_place.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP)/5_global.odb: $(TOP)/global.sum
+	$(call layout,flow/global_place.tcl,$(TOP)/logs/5_global.log,$(TOP_STEP))
+
+$(TOP)/place.sum: $(TOP)/5_global.odb constraints/rcw_top.sdc flow/place.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP)/6_place.odb: $(TOP)/place.sum
+	$(call layout,flow/place.tcl,$(TOP)/logs/6_place.log,$(TOP_STEP))
+
+# constraints and taps before routing, on what each level has placed
+SIGNOFF_JOBS ?= 4
+TOP_EARLY = $(if $(wildcard $(TOP)/6_place.def),$(TOP)/6_place.def,$(TOP)/1_synth/rcw_top.v)
+
+early: early-part early-top
+early-part: $(PART)/6_place.odb
+	signoff run signoff/rcw_part.toml -j $(SIGNOFF_JOBS) --early $(PART)/6_place.def --out $(BUILD)/signoff_early/rcw_part
+early-top: $(TOP)/1_synth/rcw_top.v $(PART_VIEWS)
+	signoff run signoff/rcw_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_EARLY) --out $(BUILD)/signoff_early/rcw_top
+
+ci-equiv: $(PART)/5_global.odb
+	$(call prove_equivalence,rcw_part,$(BUILD)/equiv/rcw_part,$(PART)/5_global.v,$(RTL_FILES),$(PART)/1_synth/stages)
+
+# floorplan and scan targets on what each level has placed
+check-floorplan: check-floorplan-part $(if $(wildcard $(TOP)/6_place.def),check-floorplan-top)
+check-floorplan-part: $(PART)/6_place.odb
+	python3 scripts/check_floorplan.py rcw_part $(PART)/6_place.def --netlist $(PART)/6_place.v
+check-floorplan-top: $(TOP)/6_place.odb
+	python3 scripts/check_floorplan.py rcw_top $(TOP)/6_place.def --lef $(PART)/rcw_part.lef --netlist $(TOP)/6_place.v
+
+# the same check must reject a floorplan with a flipped bank, a pin on the wrong edge and no keep-outs
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py rcw_part tests/cases/bad_floorplan.def

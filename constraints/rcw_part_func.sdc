@@ -1,0 +1,2 @@
+set rcw_mode func
+source constraints/rcw_part.sdc

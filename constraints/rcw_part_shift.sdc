@@ -1,0 +1,2 @@
+set rcw_mode shift
+source constraints/rcw_part.sdc

@@ -1,0 +1,102 @@
+if {![info exists rcw_mode]} { set rcw_mode flow }
+set core_period [expr {$rcw_mode eq "shift" ? 40.0 : 9.708}]
+set cfg_period 40.0
+
+# clocks
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
+set_clock_uncertainty -setup 0.3 [get_clocks {clk_core clk_cfg}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_cfg}]
+
+# modes
+switch $rcw_mode {
+  func {
+    # functional mode: scan and memory test off
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports test_scan_en]
+    set_case_analysis 0 [get_ports test_mbist]
+  }
+  shift {
+    # scan shift: every flop on its chain, every clock gate open, reset synchronizers bypassed
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports test_scan_en]
+    set_case_analysis 0 [get_ports test_mbist]
+  }
+  mbist {
+    # memory test at speed
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports test_scan_en]
+    set_case_analysis 1 [get_ports test_mbist]
+  }
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# clock arrival at the neighbours
+# The range FFT and the Doppler engine reach their port registers at 5.1 ns, 0.8 ns after this block's planned 4.3 ns
+# at the slow corner, so their data leaves and is taken that much later. Inputs get it on -max and outputs on -min.
+# At the other corners it shrinks with the clock buffers' delay (sg13g2_buf_8 and buf_16 at 0.66 typical, 0.46 fast).
+set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+set neighbour_late [dict get {slow 0.80 typical 0.53 fast 0.37} $corner_role]
+
+# Scan shift times the FFT and Doppler ports by the general share of the period, as every other port.
+set general_budget [expr {0.4 * $core_period}]
+set fft_budget [expr {$rcw_mode eq "shift" ? $general_budget : 3.9}]
+set dop_budget [expr {$rcw_mode eq "shift" ? $general_budget : 4.4}]
+
+source /opt/signoff/sdc.tcl
+set core_ports [at_mean_arrival clk_core]
+set cfg_ports [at_mean_arrival clk_cfg]
+
+# range FFT
+set fft_inputs [get_ports {fft_valid fft_data* fft_sof fft_eoc}]
+set_input_delay {*}$core_ports -max [expr {$fft_budget + $neighbour_late}] $fft_inputs
+set_input_delay {*}$core_ports -min 0.0 $fft_inputs
+set_output_delay {*}$core_ports -max $fft_budget [get_ports fft_ready]
+set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late}] [get_ports fft_ready]
+
+# Doppler engine
+set dop_inputs [get_ports {dop_req_valid dop_req_bin* dop_req_release dop_ready}]
+set dop_outputs [get_ports {dop_req_ready dop_valid dop_data* dop_last}]
+set_input_delay {*}$core_ports -max [expr {$dop_budget + $neighbour_late}] $dop_inputs
+set_input_delay {*}$core_ports -min 0.0 $dop_inputs
+set_output_delay {*}$core_ports -max $dop_budget $dop_outputs
+set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late}] $dop_outputs
+
+# register port
+set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
+set_input_delay {*}$cfg_ports -max 20.0 $cfg_inputs
+set_input_delay {*}$cfg_ports -min 0.0 $cfg_inputs
+set_output_delay {*}$cfg_ports -max 20.0 $cfg_outputs
+set_output_delay {*}$cfg_ports -min 0.0 $cfg_outputs
+
+# register port handshake between the clocks
+# Request and acknowledge pass two-stage synchronizers, and address and data are held while they are sampled, so
+# each crossing only has to arrive within one clk_core period. Hold does not apply between asynchronous clocks.
+set_max_delay -ignore_clock_latency 9.708 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 9.708 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+
+# resets
+# Both resets are asserted asynchronously and released through a synchronizer in each domain, so only a bound applies.
+set resets [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay -ignore_clock_latency 9.708 -from $resets
+set_false_path -hold -from $resets
+
+# test
+set test_inputs [get_ports {test_mode test_scan_en test_mbist test_scan_in*}]
+set test_outputs [get_ports {test_scan_out* test_mbist_done test_mbist_fail}]
+set_input_delay {*}$core_ports -max $general_budget $test_inputs
+set_input_delay {*}$core_ports -min 0.0 $test_inputs
+set_output_delay {*}$core_ports -max $general_budget $test_outputs
+set_output_delay {*}$core_ports -min 0.0 $test_outputs
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,2 @@
+set rcw_mode mbist
+source constraints/rcw_top.sdc

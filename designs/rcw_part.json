@@ -1,0 +1,73 @@
+{
+  "top": "rcw_part",
+  "files": [
+    "rtl/rcw_part.sv",
+    "rtl/rcw_compressor.sv",
+    "rtl/rcw_packer.sv",
+    "rtl/rcw_write_fifo.sv",
+    "rtl/rcw_bank_ctrl.sv",
+    "rtl/rcw_extractor.sv",
+    "rtl/rcw_expander.sv",
+    "rtl/rcw_bist_port.sv",
+    "rtl/rcw_sram.sv",
+    "rtl/rcw_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rcw_tb",
+    "files": [
+      "rtl/rcw_top.sv",
+      "rtl/rcw_input_port.sv",
+      "rtl/rcw_width_tables.sv",
+      "rtl/rcw_write_addr.sv",
+      "rtl/rcw_frame_ctrl.sv",
+      "rtl/rcw_read_sched.sv",
+      "rtl/rcw_rsp_buffer.sv",
+      "rtl/rcw_reg_port.sv",
+      "rtl/rcw_reg_file.sv",
+      "rtl/rcw_mbist_ctrl.sv",
+      "rtl/rcw_reset_ctrl.sv",
+      "rtl/rcw_sync.sv",
+      "model/rcw_model_pkg.sv",
+      "tb/rcw_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rcw_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rcw_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,68 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_lef $platform/lef/$sram.lef
+
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C}
+  typical {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C}
+}
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+set_thread_count $::env(THREADS)
+
+# block views, read once for every stage
+proc read_views {{blocks {}} {corners {slow fast}}} {
+  global tech_lef cell_lef sram_lef corner_libs platform
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  foreach block $blocks { read_lef [dict get $block lef] }
+
+  define_corners {*}$corners
+  foreach corner $corners {
+    set names [dict get $corner_libs $corner]
+    foreach name $names { read_liberty -corner $corner $platform/lib/$name.lib }
+    foreach block $blocks { read_liberty -corner $corner [dict get $block $corner] }
+  }
+}
+
+# wire values and extraction rules
+proc set_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+proc open_stage {database sdc {blocks {}}} {
+  global dont_use
+  read_views $blocks
+  read_db $database
+  read_sdc $sdc
+  set_wire_values
+  set_dont_use $dont_use
+}
+
+proc save_stage {prefix} {
+  write_db $prefix.odb
+  write_def $prefix.def
+  write_verilog $prefix.v
+}
+
+# tracks on the cells' grid, 0.48 across and 0.42 along the rows
+proc make_cell_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.24 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc snap {value step} { expr {round($value / $step) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }

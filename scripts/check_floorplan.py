@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
+KIT_LEFS = [PLATFORM / "sg13g2_stdcell.lef", PLATFORM / "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"]
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+FILLERS = ("sg13g2_fill_", "sg13g2_decap_")
+
+TARGETS = {
+    "rcw_part": {"utilization": (50.0, 54.0), "aspect": (1.45, 1.55), "top_layer": "Metal5",
+                 "macro": SRAM, "macro_count": 4},
+    "rcw_top": {"top_layer": "TopMetal2", "macro": "rcw_part", "macro_count": 4},
+}
+MAX_CHAIN = 500
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            settings[match[1]] = match[2].strip("{}")
+    return settings
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M | re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [float(v) / scale for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    rows = []
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        rows.append((float(x) / scale, float(y) / scale, (float(x) + int(count) * float(step)) / scale))
+    components = []
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)[1]
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", section, re.M):
+        components.append((name.replace("\\", ""), master, float(x) / scale, float(y) / scale, orient))
+    pins = []
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)[1]
+    for block in section.split("\n    - ")[1:]:
+        name = block.split()[0]
+        if "USE POWER" in block or "USE GROUND" in block:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", block)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", block)
+        direction = re.search(r"DIRECTION (\w+)", block)
+        if layer and place:
+            pins.append((name.replace("\\", ""), direction[1] if direction else "INPUT", layer[1],
+                         float(place[1]) / scale, float(place[2]) / scale))
+        else:
+            pins.append((name, direction[1] if direction else "INPUT", None, None, None))
+    blockages = re.findall(r"^\s*- PLACEMENT", text, re.M)
+    return die, rows, components, pins, blockages
+
+
+def check_floorplan(level, die, rows, components, pins, blockages, sizes, settings, faults):
+    targets = TARGETS[level]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 3.78)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    macros = [c for c in components if c[1] == targets["macro"]]
+    if len(macros) != targets["macro_count"]:
+        faults.append(f"{len(macros)} instances of {targets['macro']}, expected {targets['macro_count']}")
+
+    # size and utilization
+    if "aspect" in targets:
+        aspect = core_width / core_height
+        low, high = targets["aspect"]
+        if not low <= aspect <= high:
+            faults.append(f"core aspect {aspect:.3f}, expected 3:2")
+        missing = {c[1] for c in components if c[1] not in sizes}
+        if missing:
+            faults.append(f"no size for {', '.join(sorted(missing))}")
+        area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in components
+                   if c[1] in sizes and not c[1].startswith(FILLERS))
+        utilization = 100 * area / (core_width * core_height)
+        low, high = targets["utilization"]
+        print(f"{level}: core {core_width:.1f} x {core_height:.1f} um, utilization {utilization:.1f}%")
+        if not low <= utilization <= high:
+            faults.append(f"utilization {utilization:.1f}%, expected {low:.0f} to {high:.0f}%")
+
+    # macro rows: the northern row R0 against the north edge, the southern row mirrored
+    if macros:
+        width, height = sizes.get(targets["macro"], (0, 0))
+        top_row = max(m[3] for m in macros)
+        for name, _, x, y, orient in macros:
+            north = abs(y - top_row) < 1.0
+            expected = "N" if north else "FS"
+            if orient != expected:
+                faults.append(f"{name} is {orient} in the {'northern' if north else 'southern'} row, expected {expected}")
+        if level == "rcw_part" and abs(top_row + height - core[3]) > 1.0:
+            faults.append(f"the northern banks end {core[3] - top_row - height:.1f} um below the north edge")
+        for name, _, x, y, _ in macros:
+            for row_x, row_y, row_end in rows:
+                if row_y + 3.78 > y and row_y < y + height and row_end > x and row_x < x + width:
+                    faults.append(f"rows run under {name}: no keep-out around it")
+                    break
+    if level == "rcw_part" and not blockages:
+        faults.append("no placement blockage over the gap between the bank columns")
+
+    # pins
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    sides = {}
+    for name, direction, layer, x, y in pins:
+        if layer is None:
+            faults.append(f"pin {name} is not placed")
+            continue
+        side = ("west" if x <= die[0] + 1 else "east" if x >= die[2] - 1 else
+                "south" if y <= die[1] + 1 else "north" if y >= die[3] - 1 else "inside")
+        sides[name] = side
+        if LAYERS.index(layer) > LAYERS.index(targets["top_layer"]):
+            faults.append(f"pin {name} on {layer}, above {targets['top_layer']}")
+        if level == "rcw_part":
+            half = "west" if x < die[0] + die_width / 2 else "east"
+            want = "west" if direction == "INPUT" else "east"
+            if name == "clk_core":
+                want = half
+            if side != "south" or half != want:
+                faults.append(f"pin {name} ({direction.lower()}) on the {side} edge, {half}ern half")
+    if level == "rcw_top":
+        rules = [(r"fft_", "west"), (r"dop_", "east"), (r"cfg_|clk_|rst_", "north"),
+                 (r"test_(mode|scan_en|mbist$|scan_in)", "west"), (r"test_(scan_out|mbist_done|mbist_fail)", "east")]
+        for name, side in sides.items():
+            for pattern, want in rules:
+                if re.match(pattern, name):
+                    if side != want:
+                        faults.append(f"pin {name} on the {side} edge, expected {want}")
+                    break
+
+    # routing layers of the flow
+    layers = settings.get("signal_layers", "")
+    top = layers.split("-")[-1] if layers else None
+    if top != targets["top_layer"]:
+        faults.append(f"the flow routes signals up to {top}, expected {targets['top_layer']}")
+
+
+def check_chains(netlist, faults):
+    text = Path(netlist).read_text()
+    cells = []
+    for master, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        cells.append((master, name.lstrip("\\"), pins))
+    flops = {name: pins for master, name, pins in cells if master.startswith("sg13g2_sdf")}
+    if not flops:
+        return
+    passes = {}
+    for master, name, pins in cells:
+        if master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            passes[pins.get("X")] = pins.get("A")
+        elif master.startswith(("sg13g2_inv", "sg13g2_slgcp")):
+            passes[pins.get("Y", pins.get("GCLK"))] = pins.get("A", pins.get("CLK"))
+
+    def source(net):
+        for _ in range(64):
+            if net not in passes:
+                return net
+            net = passes[net]
+        return net
+
+    by_q = {source(pins["Q"]): name for name, pins in flops.items() if "Q" in pins}
+    follows = {name: by_q.get(source(pins.get("SCD"))) for name, pins in flops.items()}
+    if all(follows[name] == name for name in flops):
+        print(f"chains: {len(flops)} scan flops, not stitched yet")
+        return
+    heads = [name for name, before in follows.items() if before is None or before == name]
+    successor = {before: name for name, before in follows.items() if before is not None and before != name}
+    for head in heads:
+        chain = [head]
+        while chain[-1] in successor and len(chain) <= len(flops):
+            chain.append(successor[chain[-1]])
+        if len(chain) > MAX_CHAIN:
+            faults.append(f"chain from {head} holds {len(chain)} flops")
+        if len({source(flops[name].get("CLK")) for name in chain}) > 1:
+            faults.append(f"chain from {head} mixes clock domains")
+        if re.search(r"sync\w*\.stage1", chain[-1]):
+            faults.append(f"chain from {head} ends on the synchronizer stage {chain[-1]}")
+    print(f"chains: {len(heads)} stitched, {len(flops)} flops")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("def_file")
+    parser.add_argument("--netlist")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--settings")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings or f"flow/{args.level}/settings.tcl")
+    sizes = read_sizes(KIT_LEFS + args.lef)
+    die, rows, components, pins, blockages = read_def(args.def_file)
+    faults = []
+    check_floorplan(args.level, die, rows, components, pins, blockages, sizes, settings, faults)
+    if args.netlist:
+        check_chains(args.netlist, faults)
+    for fault in faults:
+        print(f"{args.level}: {fault}")
+    print(f"{args.level}: {'FAIL' if faults else 'PASS'} ({len(faults)} faults)")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,36 @@
+include = "signoff/rcw_part.limits.toml"
+design = "designs/rcw_part.json"
+
+[files]
+synth = "build/rcw_part/1_synth/rcw_part.v"
+def = "build/rcw_part/final.def"
+gds = "build/rcw_part/final.gds"
+
+# the partition's own port budgets: every port but the clock is registered at the edge, and the top gets the rest
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rcw_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcw_part_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rcw_part_mbist.sdc"]
+
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after placement; the RTL ties the chain outputs low"

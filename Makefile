@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+include tools/sim.mk
 
 BUILD ?= build
 RTL ?= rtl

@@ -166,7 +166,14 @@ module rcw_rsp_buffer (
 
   always_ff @(posedge output_clk) begin
     dop_data <= (merge_half ? merge_data[511:256] : merge_data[255:0]) & {256{!merge_zero}};
-    dop_last <= merge_half & merge_last;
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dop_last <= 1'b0;
+    end else begin
+      dop_last <= merge_half & merge_last;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -14,6 +14,7 @@ module rcw_frame_ctrl (
   output logic       buffer_free,
   output logic       free_buffer,
   output logic       open_valid,
+  output logic       open_valid_next,
   output logic       open_buffer,
   output logic [1:0] landed,
   output logic [3:0] buffer_state,
@@ -36,6 +37,9 @@ module rcw_frame_ctrl (
   logic       done_buffer;
   logic [3:0] done_seen;
 
+  buffer_state_t state_next [2];
+  logic          released_next;
+
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic this_event;
     logic other_reading;
@@ -43,42 +47,52 @@ module rcw_frame_ctrl (
     assign this_event = event_buffer == 1'(b);
     assign other_reading = state[1 - b] == READING;
 
+    always_comb begin
+      state_next[b] = state[b];
+      case (state[b])
+        EMPTY: begin
+          if (frame_start && this_event) begin
+            state_next[b] = WRITING;
+          end
+        end
+        WRITING: begin
+          if (frame_complete && this_event) begin
+            state_next[b] = other_reading ? FULL : READING;
+          end else if (frame_abandon && this_event && !frame_start) begin
+            state_next[b] = EMPTY;
+          end
+        end
+        FULL: begin
+          if (!other_reading) begin
+            state_next[b] = READING;
+          end
+        end
+        READING: begin
+          if (release_issued && open_buffer == 1'(b)) begin
+            state_next[b] = EMPTY;
+          end
+        end
+        default: begin
+          state_next[b] = EMPTY;
+        end
+      endcase
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state[b] <= EMPTY;
       end else begin
-        case (state[b])
-          EMPTY: begin
-            if (frame_start && this_event) begin
-              state[b] <= WRITING;
-            end
-          end
-          WRITING: begin
-            if (frame_complete && this_event) begin
-              state[b] <= other_reading ? FULL : READING;
-            end else if (frame_abandon && this_event && !frame_start) begin
-              state[b] <= EMPTY;
-            end
-          end
-          FULL: begin
-            if (!other_reading) begin
-              state[b] <= READING;
-            end
-          end
-          READING: begin
-            if (release_issued && open_buffer == 1'(b)) begin
-              state[b] <= EMPTY;
-            end
-          end
-          default: begin
-            state[b] <= EMPTY;
-          end
-        endcase
+        state[b] <= state_next[b];
       end
     end
 
     assign landed[b] = !(done_pending && done_buffer == 1'(b));
   end
+
+  // dop_req_ready is a register, so it is loaded from the next state: a
+  // buffer that completes at an edge takes requests in the following cycle
+  assign released_next = release_accept | (released & !release_issued);
+  assign open_valid_next = (state_next[0] == READING || state_next[1] == READING) && !released_next;
 
   assign open_buffer = state[1] == READING;
   assign open_valid = (state[0] == READING || state[1] == READING) && !released;
@@ -101,11 +115,7 @@ module rcw_frame_ctrl (
       done_buffer <= 1'b0;
       done_seen <= '0;
     end else begin
-      if (release_accept) begin
-        released <= 1'b1;
-      end else if (release_issued) begin
-        released <= 1'b0;
-      end
+      released <= released_next;
 
       if (frame_complete) begin
         done_pending <= 1'b1;

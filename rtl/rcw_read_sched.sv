@@ -10,7 +10,7 @@ module rcw_read_sched #(
   input  logic [6:0]  dop_req_bin,
   input  logic        dop_req_release,
 
-  input  logic        open_valid,
+  input  logic        open_valid_next,
   input  logic        open_buffer,
   input  logic [1:0]  landed,
   output logic        release_accept,
@@ -80,7 +80,7 @@ module rcw_read_sched #(
       if (issue) begin
         chirp <= chirp + 4'd1;
       end
-      dop_req_ready <= run & open_valid & !release_accept & !valid_next[1];
+      dop_req_ready <= run & open_valid_next & !valid_next[1];
       error_bin <= accept & incoming.zero;
     end
   end

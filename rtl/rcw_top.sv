@@ -178,7 +178,6 @@ module rcw_top #(
   // width and offset tables
   logic        copy_valid;
   logic        copy_buffer;
-  logic        write_lookup;
   logic        write_buffer;
   logic [6:0]  write_bin;
   logic [3:0]  write_width;
@@ -210,7 +209,6 @@ module rcw_top #(
     .committed_bits (committed_bits),
     .copy_valid     (copy_valid),
     .copy_buffer    (copy_buffer),
-    .write_lookup   (write_lookup),
     .write_buffer   (write_buffer),
     .write_bin      (write_bin),
     .write_width    (write_width),
@@ -305,7 +303,6 @@ module rcw_top #(
     .beat_frame_end (beat_frame_end),
     .copy_valid     (copy_valid),
     .copy_buffer    (copy_buffer),
-    .lookup_valid   (write_lookup),
     .lookup_buffer  (write_buffer),
     .lookup_bin     (write_bin),
     .lookup_width   (write_width),
@@ -328,6 +325,7 @@ module rcw_top #(
   logic       release_accept;
   logic       release_issued;
   logic       open_valid;
+  logic       open_valid_next;
   logic       open_buffer;
   logic [1:0] landed;
 
@@ -344,6 +342,7 @@ module rcw_top #(
     .buffer_free    (buffer_free),
     .free_buffer    (free_buffer),
     .open_valid     (open_valid),
+    .open_valid_next (open_valid_next),
     .open_buffer    (open_buffer),
     .landed         (landed),
     .buffer_state   (buffer_state),
@@ -371,7 +370,7 @@ module rcw_top #(
     .dop_req_ready   (dop_req_ready),
     .dop_req_bin     (dop_req_bin),
     .dop_req_release (dop_req_release),
-    .open_valid      (open_valid),
+    .open_valid_next (open_valid_next),
     .open_buffer     (open_buffer),
     .landed          (landed),
     .release_accept  (release_accept),

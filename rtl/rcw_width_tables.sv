@@ -21,7 +21,6 @@ module rcw_width_tables #(
   input  logic        copy_valid,
   input  logic        copy_buffer,
 
-  input  logic        write_lookup,
   input  logic        write_buffer,
   input  logic [6:0]  write_bin,
   output logic [3:0]  write_width,
@@ -176,7 +175,6 @@ module rcw_width_tables #(
   end
 
   // frame buffer tables
-  logic [3:0]  buffer_width [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic copy_clk;
@@ -216,26 +214,24 @@ module rcw_width_tables #(
 
       assign frame_offset[b][i] = offset;
     end
-
-    // A buffer is either written or read, never both, so its width table
-    // has a single read mux whose index follows the writer while the
-    // writer has a block of this buffer in flight.
-    logic [6:0]   width_index;
-    logic [511:0] width_flat;
-
-    always_comb begin
-      width_flat = '0;
-      for (int i = 0; i < NUM_BINS; i++) begin
-        width_flat[4 * i +: 4] = frame_width[b][i];
-      end
-    end
-
-    assign width_index = (write_lookup && write_buffer == 1'(b)) ? write_bin : read_bin;
-    assign buffer_width[b] = width_flat[4 * width_index +: 4];
   end
 
-  assign write_width = buffer_width[write_buffer];
-  assign read_width = buffer_width[read_buffer];
+  // The writer's last lookups of a frame fall in the cycle in which a request
+  // taken right after the frame completes looks up the same buffer, so the
+  // writer and the reader each have their own read mux.
+  logic [511:0] width_flat [2];
+
+  always_comb begin
+    width_flat[0] = '0;
+    width_flat[1] = '0;
+    for (int i = 0; i < NUM_BINS; i++) begin
+      width_flat[0][4 * i +: 4] = frame_width[0][i];
+      width_flat[1][4 * i +: 4] = frame_width[1][i];
+    end
+  end
+
+  assign write_width = width_flat[write_buffer][4 * write_bin +: 4];
+  assign read_width = width_flat[read_buffer][4 * read_bin +: 4];
 
   // Every block is 4 + 8w bits and padding jumps to a word boundary, so
   // offsets are multiples of 4 and their two low bits are not stored.

@@ -14,7 +14,6 @@ module rcw_write_addr (
 
   output logic         copy_valid,
   output logic         copy_buffer,
-  output logic         lookup_valid,
   output logic         lookup_buffer,
   output logic [6:0]   lookup_bin,
   input  logic [3:0]   lookup_width,
@@ -73,7 +72,6 @@ module rcw_write_addr (
     end
   end
 
-  assign lookup_valid = block_valid;
   assign lookup_buffer = block_buffer;
   assign lookup_bin = block_bin;
 

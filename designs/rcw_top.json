@@ -75,7 +75,8 @@
   "spec": "doc/interface.rst",
   "model": "model/rcw_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "rcw_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

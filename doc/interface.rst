@@ -622,9 +622,11 @@ stage has been released.
      - First access after release
    * - ``rst_core_n``
      - 2 ``clk_cfg`` cycles (80 ns)
-     - ``fft_``, ``dop_req_`` ports: ready rises at most 8 ``clk_core``
-       cycles after the release; register port: acknowledged within 4
-       ``clk_cfg`` cycles plus the access time
+     - ``fft_``, ``dop_req_`` ports: ready stays low for the first 4
+       ``clk_core`` edges after the release (two synchronizer stages and
+       the two-stage reset pipeline to the partitions) and rises at most 8
+       cycles after it; register port: acknowledged within 4 ``clk_cfg``
+       cycles plus the access time
    * - ``rst_cfg_n``
      - 2 ``clk_cfg`` cycles (80 ns)
      - register port: a request in the first ``clk_cfg`` cycle after the

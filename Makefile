@@ -8,6 +8,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/ci.mk
 
 BUILD ?= build
 RTL ?= rtl
@@ -18,15 +19,27 @@ PART := $(BUILD)/rcw_part
 TOP := $(BUILD)/rcw_top
 RTL_FILES = $(sort $(wildcard $(RTL)/*.sv))
 KIT_TCL := flow/kit.tcl
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+KIT_GDS := $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
 
-.PHONY: all part top synth floorplan place ci-flow ci-equiv early early-part early-top
+# GDS from a DEF and the layouts of its cells: $(1) DEF, $(2) output, $(3) log, $(4) LEF files, $(5) cell layouts
+define merge_gds
+	mkdir -p $(dir $(3))
+	klayout -zz -r flow/merge_gds.py -rd tech=$(KIT)/sg13g2.lyt -rd map=$(KIT)/sg13g2.map -rd lefs='$(4)' \
+	  -rd gds='$(5)' -rd def=$(1) -rd out=$(2) > $(3) 2>&1 || { tail -20 $(3); rm -f $(2); exit 1; }
+	tail -1 $(3)
+endef
+
+.PHONY: all part top placed signoff synth floorplan place ci-flow ci-equiv early early-part early-top
 .PHONY: check-floorplan check-floorplan-part check-floorplan-top check-floorplan-bad clean FORCE
 all: part top
-part: $(PART)/6_place.odb
-top: $(TOP)/6_place.odb
+part: $(PART)/final.gds $(PART_VIEWS)
+top: $(TOP)/final.gds
+placed: $(PART)/6_place.odb $(TOP)/6_place.odb
 synth: $(PART)/1_synth/rcw_part.v $(TOP)/1_synth/rcw_top.v
 floorplan: $(PART)/2_floorplan.odb $(TOP)/2_floorplan.odb
-place: part top
+place: placed
 
 # a stage is redone when the content of its inputs changes: each has a checksum file that is
 # rewritten only when the sum differs, and the stage depends on that file
@@ -65,10 +78,32 @@ $(PART)/global.sum: $(PART)/4_grid.odb constraints/rcw_part.sdc flow/global_plac
 $(PART)/5_global.odb: $(PART)/global.sum $(PART)/4_grid.odb
 	$(call layout,flow/global_place.tcl,$(PART)/logs/5_global.log,$(PART_STEP))
 
-$(PART)/place.sum: $(PART)/5_global.odb constraints/rcw_part.sdc flow/place.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+$(PART)/stitch.sum: $(PART)/5_global.odb flow/stitch.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)
-$(PART)/6_place.odb: $(PART)/place.sum $(PART)/5_global.odb
+$(PART)/5_stitch.odb: $(PART)/stitch.sum $(PART)/5_global.odb
+	$(call layout,flow/stitch.tcl,$(PART)/logs/5_stitch.log,$(PART_STEP))
+
+$(PART)/place.sum: $(PART)/5_stitch.odb constraints/rcw_part.sdc flow/place.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(PART)/6_place.odb: $(PART)/place.sum $(PART)/5_stitch.odb
 	$(call layout,flow/place.tcl,$(PART)/logs/6_place.log,$(PART_STEP))
+
+$(PART)/cts.sum: $(PART)/6_place.odb constraints/rcw_part.sdc flow/cts.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(PART)/7_cts.odb: $(PART)/cts.sum $(PART)/6_place.odb
+	$(call layout,flow/cts.tcl,$(PART)/logs/7_cts.log,$(PART_STEP))
+
+$(PART)/route.sum: $(PART)/7_cts.odb constraints/rcw_part.sdc flow/route.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(PART)/8_route.odb: $(PART)/route.sum $(PART)/7_cts.odb
+	$(call layout,flow/route.tcl,$(PART)/logs/8_route.log,$(PART_STEP))
+
+$(PART)/finish.sum: $(PART)/8_route.odb constraints/rcw_part.sdc flow/finish.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(PART)/final.odb: $(PART)/finish.sum $(PART)/8_route.odb
+	$(call layout,flow/finish.tcl,$(PART)/logs/9_finish.log,$(PART_STEP))
+$(PART)/final.gds: $(PART)/final.odb flow/merge_gds.py
+	$(call merge_gds,$(PART)/final.def,$@,$(PART)/logs/9_gds.log,$(KIT_LEFS),$(KIT_GDS))
 
 clean:
 	rm -rf $(PART) $(TOP)
@@ -80,8 +115,8 @@ ci-flow: $(PART)/5_global.odb
 	$(call layout,flow/check_stage.tcl,$(PART)/logs/check_5_global.log,$(PART_STEP) FLOW_FROM=5_global)
 
 # partition views for the top: an abstract and a timing model per corner
-PART_FROM ?= 6_place
-$(PART)/abstract.sum: $(PART)/$(PART_FROM).odb constraints/rcw_part.sdc flow/rcw_part/abstract.tcl $(KIT_TCL) FORCE
+PART_FROM ?= final
+$(PART)/abstract.sum: $(PART)/$(PART_FROM).odb $(wildcard $(PART)/$(PART_FROM).spef) constraints/rcw_part.sdc flow/rcw_part/abstract.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(PART)/rcw_part.lef $(PART)/rcw_part_slow.lib &: $(PART)/abstract.sum
 	$(call layout,flow/rcw_part/abstract.tcl,$(PART)/logs/abstract_slow.log,$(PART_STEP) FLOW_FROM=$(PART_FROM) FLOW_CORNER=slow)
@@ -121,10 +156,39 @@ $(TOP)/global.sum: $(TOP)/4_grid.odb constraints/rcw_top.sdc flow/global_place.t
 $(TOP)/5_global.odb: $(TOP)/global.sum
 	$(call layout,flow/global_place.tcl,$(TOP)/logs/5_global.log,$(TOP_STEP))
 
-$(TOP)/place.sum: $(TOP)/5_global.odb constraints/rcw_top.sdc flow/place.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+$(TOP)/stitch.sum: $(TOP)/5_global.odb flow/stitch.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP)/5_stitch.odb: $(TOP)/stitch.sum
+	$(call layout,flow/stitch.tcl,$(TOP)/logs/5_stitch.log,$(TOP_STEP))
+
+$(TOP)/place.sum: $(TOP)/5_stitch.odb constraints/rcw_top.sdc flow/place.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(TOP)/6_place.odb: $(TOP)/place.sum
 	$(call layout,flow/place.tcl,$(TOP)/logs/6_place.log,$(TOP_STEP))
+
+$(TOP)/cts.sum: $(TOP)/6_place.odb constraints/rcw_top.sdc flow/cts.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP)/7_cts.odb: $(TOP)/cts.sum
+	$(call layout,flow/cts.tcl,$(TOP)/logs/7_cts.log,$(TOP_STEP))
+
+$(TOP)/route.sum: $(TOP)/7_cts.odb constraints/rcw_top.sdc flow/route.tcl flow/rcw_top/antennas.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP)/8_route.odb: $(TOP)/route.sum
+	$(call layout,flow/route.tcl,$(TOP)/logs/8_route.log,$(TOP_STEP))
+
+$(TOP)/finish.sum: $(TOP)/8_route.odb constraints/rcw_top.sdc flow/finish.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP)/final.odb: $(TOP)/finish.sum
+	$(call layout,flow/finish.tcl,$(TOP)/logs/9_finish.log,$(TOP_STEP))
+$(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds flow/merge_gds.py
+	$(call merge_gds,$(TOP)/final.def,$@,$(TOP)/logs/9_gds.log,$(KIT_LEFS) $(PART)/rcw_part.lef,$(KIT_GDS) $(PART)/final.gds)
+
+# sign-off of both levels from their GDS, the partition first, since the top's check of levels reads its run
+signoff: part top
+	status=0; \
+	signoff run signoff/rcw_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rcw_part || status=1; \
+	signoff run signoff/rcw_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rcw_top || status=1; \
+	exit $$status
 
 # constraints and taps before routing, on what each level has placed
 SIGNOFF_JOBS ?= 4
@@ -149,3 +213,5 @@ check-floorplan-top: $(TOP)/6_place.odb
 # the same check must reject a floorplan with a flipped bank, a pin on the wrong edge and no keep-outs
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py rcw_part tests/cases/bad_floorplan.def
+
+include ci.mk

@@ -158,7 +158,7 @@ module rcw_bank_ctrl (
   end
 
   // the top spaces read commands by two cycles at least
-  read_spacing: assert property (@(posedge clk_core)
+  read_spacing: assert property (@(posedge clk_core) disable iff (!rst_n)
     !(command_valid && access_valid));
 
 endmodule

@@ -145,7 +145,7 @@ module rcw_packer (
   assign word_valid = (queue_count != 2'd0);
   assign {word_marker, word_bank, word_addr, word_data} = queue_entry[0];
 
-  queue_fits: assert property (@(posedge clk_core)
+  queue_fits: assert property (@(posedge clk_core) disable iff (!rst_n)
     ({1'b0, remaining} + {1'b0, new_count} <= 3'd3));
 
 endmodule

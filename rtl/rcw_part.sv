@@ -167,6 +167,7 @@ module rcw_part (
   );
 
   rcw_sram u_sram0 (
+    .rst_n     (rst_n),
     .clk       (clk_core),
     .men       (bank_men[0]),
     .wen       (bank_wen[0]),
@@ -183,6 +184,7 @@ module rcw_part (
   );
 
   rcw_sram u_sram1 (
+    .rst_n     (rst_n),
     .clk       (clk_core),
     .men       (bank_men[1]),
     .wen       (bank_wen[1]),
@@ -199,6 +201,7 @@ module rcw_part (
   );
 
   rcw_sram u_sram2 (
+    .rst_n     (rst_n),
     .clk       (clk_core),
     .men       (bank_men[2]),
     .wen       (bank_wen[2]),
@@ -215,6 +218,7 @@ module rcw_part (
   );
 
   rcw_sram u_sram3 (
+    .rst_n     (rst_n),
     .clk       (clk_core),
     .men       (bank_men[3]),
     .wen       (bank_wen[3]),

@@ -168,10 +168,10 @@ module rcw_rsp_buffer (
     dop_data <= (merge_half ? merge_data[511:256] : merge_data[255:0]) & {256{!merge_zero}};
   end
 
-  always_ff @(posedge output_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dop_last <= 1'b0;
-    end else begin
+    end else if (merge_send) begin
       dop_last <= merge_half & merge_last;
     end
   end

@@ -1,5 +1,6 @@
 module rcw_sram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -34,14 +35,15 @@ module rcw_sram (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // the macro forbids any access in the cycle before and after A_BIST_EN changes
+  // The macro forbids any access in the cycle before and after A_BIST_EN
+  // changes. The reset is read only here, to skip the check until it has acted.
   logic access;
   assign access = men | bist_men;
 
-  bist_en_quiet_at_change: assert property (@(posedge clk)
+  bist_en_quiet_at_change: assert property (@(posedge clk) disable iff (!rst_n)
     (bist_en != $past(bist_en)) |-> !(access || $past(access)));
 
-  bist_en_quiet_after_change: assert property (@(posedge clk)
+  bist_en_quiet_after_change: assert property (@(posedge clk) disable iff (!rst_n)
     ($past(bist_en) != $past(bist_en, 2)) |-> !access);
 
 endmodule

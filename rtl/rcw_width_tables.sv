@@ -53,7 +53,7 @@ module rcw_width_tables #(
 
     rcw_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_write && word_index == 4'(i)),
+      .enable      ((stage_write && word_index == 4'(i)) || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (word_clk)
     );
@@ -79,9 +79,11 @@ module rcw_width_tables #(
   logic commit_copy;
   logic committed_clk;
 
+  // Both tables keep their gates open in reset, so that a simulation that
+  // starts from random values with the reset already low still clears them.
   rcw_clock_gate u_committed_gate (
     .clk         (clk),
-    .enable      (commit_copy),
+    .enable      (commit_copy || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (committed_clk)
   );

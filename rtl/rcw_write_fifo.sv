@@ -92,7 +92,7 @@ module rcw_write_fifo #(
     head_entry <= oldest;
   end
 
-  never_full_push: assert property (@(posedge clk_core)
+  never_full_push: assert property (@(posedge clk_core) disable iff (!rst_n)
     push |-> (count < COUNT_WIDTH'(DEPTH)));
 
 endmodule

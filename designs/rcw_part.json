@@ -51,14 +51,14 @@
       "+test=zones +seed=2",
       "+test=swap +seed=3",
       "+test=reset_traffic +seed=4",
-      "+test=reset_sweep +seed=5 +cold +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=commit +seed=6",
       "+test=framing +seed=7",
-      "+test=mbist +seed=8 +cold +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=mbist +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=random +seed=9",
       "+test=registers +seed=10",
       "+test=random +seed=11",
-      "+test=reset_traffic +seed=12 +cold +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=reset_traffic +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -61,27 +61,29 @@ module rcw_reset_ctrl (
   assign cfg_port_rst_n = cfg_rst_n & core_in_cfg_rst_n;
 
   // Every partition and the top's own datapath get a pipeline of the same
-  // depth, so all of them leave reset at the same edge.
+  // depth behind the one synchronizer, so all of them leave reset at the
+  // same edge. The pipelines are cleared from the pin like the synchronizer,
+  // so every stage is low while the pin is, whatever state it started from.
   logic [1:0] part_stage [4];
   logic [1:0] logic_stage;
 
   for (genvar p = 0; p < 4; p++) begin : g_part
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
         part_stage[p] <= '0;
       end else begin
-        part_stage[p] <= {part_stage[p][0], 1'b1};
+        part_stage[p] <= {part_stage[p][0], core_rst_n};
       end
     end
 
     assign part_rst_n[p] = test_mode ? rst_core_n : part_stage[p][1];
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       logic_stage <= '0;
     end else begin
-      logic_stage <= {logic_stage[0], 1'b1};
+      logic_stage <= {logic_stage[0], core_rst_n};
     end
   end
 

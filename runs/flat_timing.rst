@@ -1,0 +1,165 @@
+Flat timing across the hierarchy
+================================
+
+The sign-off command times the top with the partition's Liberty views, so it
+sees neither the paths inside the partitions nor the clock tree from the
+``clk_core`` port down to the partitions' registers. ``make flat-timing``
+links the top's final netlist with the partition's netlist for all four
+instances, reads the top's SPEF and the partition's SPEF once per instance,
+and times each mode at the slow corner (1.08 V, 125 C, max RC) and the fast
+corner (1.32 V, -40 C, min RC) with propagated clocks and 5% derates. Each
+mode and corner runs in a session of its own, so that the reference pins of
+the port delays are picked on that corner's tree.
+
+The flow extracts one nominal SPEF per level. The corner's RC is made from
+it by scaling every capacitance by 1.12 (max RC) or 0.88 (min RC), which is
+the factor that the sign-off command applies on IHP. Resistance is left
+nominal.
+
+Measures
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit
+   * - setup, hold
+     - worst slack and total negative slack over every path of the flat design
+     - no negative slack
+   * - into, out
+     - worst setup and hold slack of the paths that pass a partition pin, in
+       and out of the partitions
+     - no negative slack
+   * - insertion
+     - latest arrival of the rising ``clk_core`` edge, late derate included,
+       at every flop clock pin and every ``A_CLK`` and ``A_BIST_CLK``
+     - 5.1 ns
+   * - skew
+     - spread of that arrival over the same pins
+     - 0.8 ns
+   * - levels
+     - the same spread over the partitions' pins and the top's registers
+       that face the partitions
+     - 0.8 ns
+   * - unannotated
+     - loaded nets without parasitics
+     - none
+
+The top's registers that face the partitions are the far ends of the paths
+through the partition pins, 1,116 registers in functional mode. A driver
+without loads has no wire and is not counted (one such inverter,
+``rebuffer7476``, stands in the top's netlist). A missing input, a missing
+instance or memory, or a clock pin that ``clk_core`` does not reach fails
+the run, and so does a session that ends without its result.
+
+Results
+-------
+
+The run used the final netlists and SPEF files of 23 December 2026 (the
+partition's of 06:17, the top's of 06:54), built from commit 1a438bf with
+changes to the flow and constraints that were not yet committed. It passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Into setup / hold
+     - Out setup / hold
+     - Insertion (ns)
+     - Skew (ns)
+     - Levels (ns)
+   * - func
+     - slow
+     - 0.029
+     - 0.147
+     - 0.481 / 0.516
+     - 0.496 / 0.822
+     - 4.856
+     - 0.522
+     - 0.473
+   * - func
+     - fast
+     - 3.081
+     - 0.022
+     - 3.761 / 0.115
+     - 3.783 / 0.206
+     - 2.030
+     - 0.229
+     - 0.213
+   * - shift
+     - slow
+     - 1.845
+     - 0.147
+     - 3.164 / 0.516
+     - 18.671 / 0.822
+     - 4.856
+     - 0.522
+     - 0.473
+   * - shift
+     - fast
+     - 6.875
+     - 0.022
+     - 7.232 / 0.115
+     - 21.959 / 0.206
+     - 2.030
+     - 0.229
+     - 0.213
+   * - mbist
+     - slow
+     - 0.029
+     - 0.147
+     - 0.481 / 0.516
+     - 0.496 / 0.822
+     - 4.856
+     - 0.522
+     - 0.473
+   * - mbist
+     - fast
+     - 3.081
+     - 0.022
+     - 3.761 / 0.115
+     - 3.783 / 0.206
+     - 2.030
+     - 0.229
+     - 0.213
+
+Total negative slack was zero throughout. The worst setup path at the slow
+corner ends at the output ``dop_req_ready``, and the worst hold path at the
+fast corner runs from ``fft_data[17]`` to ``u_input_port.beat_data[17]``,
+both within the top. The latest clock pin is a register of
+``u_rsp_buffer`` in the top and the earliest is ``A_CLK`` of
+``u_part0/u_sram0``, so the whole tree sits 0.24 ns inside the insertion
+limit at the slow corner and the skew of the two levels together is 0.52 ns
+against the planned 0.7 ns.
+
+::
+
+  func  slow setup   0.029 tns    0.000  hold   0.147 tns    0.000  into  0.481/ 0.516  out  0.496/ 0.822  insertion 4.856  skew 0.522  levels 0.473  unannotated 0 PASS
+  FLAT PASS
+
+``make flat-timing-bad`` runs the functional slow session twice with a bad
+input, and both fail as they must:
+
+::
+
+  insertion 4.856 ns over 4.000 ns at u_rsp_buffer.g_entry[3].data[252]$_DFF_P_/CLK
+  FLAT FAIL
+  missing input build/rcw_part/missing.spef
+  FLAT FAIL
+
+Not checked
+-----------
+
+The typical corner was not run. The corner RC rests on the scaled nominal
+extraction, not on a fresh extraction per corner. The partition's views were
+written at 05:32 and its layout was rebuilt at 06:17, so the top's tree was
+balanced against the earlier partition, although the flat figures above
+come from the rebuilt one. The same script was tried in plain OpenSTA for
+the functional slow session and stopped with an error after it had found
+the nets that cross a partition pin unannotated, so no second timer
+confirms the figures.

@@ -8,7 +8,9 @@ export FLOW_HOME
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan.mk
 include tools/ci.mk
+include tools/timing.mk
 
 BUILD ?= build
 RTL ?= rtl
@@ -215,3 +217,4 @@ check-floorplan-bad:
 	! python3 scripts/check_floorplan.py rcw_part tests/cases/bad_floorplan.def
 
 include ci.mk
+include power.mk

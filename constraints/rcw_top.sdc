@@ -88,12 +88,31 @@ set_max_delay -ignore_clock_latency 9.708 -from $resets
 set_false_path -hold -from $resets
 
 # test
-set test_inputs [get_ports {test_mode test_scan_en test_mbist test_scan_in*}]
-set test_outputs [get_ports {test_scan_out* test_mbist_done test_mbist_fail}]
+# Bit 95 of the scan ports carries the chain of the clk_cfg registers, so it is timed on that clock.
+set cfg_scan_in [get_ports {test_scan_in[95]}]
+set cfg_scan_out [get_ports {test_scan_out[95]}]
+set test_inputs [get_ports {test_mode test_scan_en test_mbist}]
+foreach port [get_ports {test_scan_in*}] {
+  if {[get_full_name $port] ne "test_scan_in\[95\]"} { lappend test_inputs $port }
+}
+set test_outputs [get_ports {test_mbist_done test_mbist_fail}]
+foreach port [get_ports {test_scan_out*}] {
+  if {[get_full_name $port] ne "test_scan_out\[95\]"} { lappend test_outputs $port }
+}
 set_input_delay {*}$core_ports -max $general_budget $test_inputs
 set_input_delay {*}$core_ports -min 0.0 $test_inputs
 set_output_delay {*}$core_ports -max $general_budget $test_outputs
 set_output_delay {*}$core_ports -min 0.0 $test_outputs
+set_input_delay {*}$cfg_ports -max [expr {0.4 * $cfg_period}] $cfg_scan_in
+set_input_delay {*}$cfg_ports -min 0.0 $cfg_scan_in
+set_output_delay {*}$cfg_ports -max [expr {0.4 * $cfg_period}] $cfg_scan_out
+set_output_delay {*}$cfg_ports -min 0.0 $cfg_scan_out
+
+# The flow leaves the test controls free, so that the shift paths between flops get hold repair. Every sign-off
+# mode holds these ports constant, so paths from them exist in the flow alone and are not timed there.
+if {$rcw_mode eq "flow"} {
+  set_false_path -from [get_ports {test_mode test_scan_en test_mbist}]
+}
 
 # variation
 set_timing_derate -early 0.95 -cell_delay

@@ -66,3 +66,15 @@ proc make_cell_tracks {} {
 
 proc snap {value step} { expr {round($value / $step) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+
+# worst setup and hold of each corner
+proc report_corners {} {
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    foreach {check delay} {setup max hold min} {
+      with_output_to_variable text { report_checks -path_delay $delay -scenes $corner -format slack_only }
+      set slacks [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text]
+      set worst [tcl::mathfunc::min {*}[lmap {line slack} $slacks { set slack }]]
+      puts [format "timing: %s %s worst slack %.3f" $corner $check $worst]
+    }
+  }
+}

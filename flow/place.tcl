@@ -2,11 +2,12 @@ source flow/kit.tcl
 source flow/$::env(FLOW_LEVEL)/settings.tcl
 set build $::env(FLOW_BUILD)
 
-open_stage $build/5_global.odb constraints/$design.sdc $partition_views
+open_stage $build/5_stitch.odb constraints/$design.sdc $partition_views
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# electrical repair, then setup on ideal clocks
+# a buffer at every port, then electrical repair and setup on ideal clocks
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin 0.0
 detailed_placement

@@ -34,3 +34,8 @@ hold = { test_scan_en = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after placement; the RTL ties the chain outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer or clock mux for test mode to bypass; the port keeps the four partitions on the top's common test wiring"

@@ -6,6 +6,13 @@ synth = "build/rcw_top/1_synth/rcw_top.v"
 def = "build/rcw_top/final.def"
 gds = "build/rcw_top/final.gds"
 
+# supply taps where the pad ring's straps land on the TopMetal2 buses: three on the north edge, two on the south
+[power]
+sources.VDD = [["TopMetal2", 734.9, 3276.3], ["TopMetal2", 2161.5, 3276.3], ["TopMetal2", 3588.1, 3276.3],
+               ["TopMetal2", 1080.8, 42.1], ["TopMetal2", 3242.3, 42.1]]
+sources.VSS = [["TopMetal2", 734.9, 3241.3], ["TopMetal2", 2161.5, 3241.3], ["TopMetal2", 3588.1, 3241.3],
+               ["TopMetal2", 1080.8, 77.1], ["TopMetal2", 3242.3, 77.1]]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
@@ -38,6 +45,12 @@ from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"
 reason = "address and data held on clk_cfg while the core takes the synchronized request"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.access_rdata"]
+to = ["u_reg_port.cfg_rdata"]
+reason = "read data is loaded on clk_core before the acknowledge rises and held until the next access, which waits for the acknowledge to fall; clk_cfg takes it only after the synchronized acknowledge"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func", "mbist"]
@@ -54,3 +67,7 @@ hold = { test_scan_en = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after placement; the RTL ties the chain outputs low"
+
+# the kit's extra rules run on one core and take over an hour on a die of this size; a release leaves them out too
+[decks]
+extra_rules = false

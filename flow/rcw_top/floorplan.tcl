@@ -61,6 +61,11 @@ puts [format "floorplan: spine %.1f to %.1f um, channel %.1f um" $spine_bottom $
 # keep-outs
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# The rows between and beside the partitions are for the buffers of the clocks and the register port. Soft
+# blockages keep the placer's logic in the spine, since a cell out there pulls its nets through a 30 um channel.
+create_blockage -soft -region [list $core_left $core_bottom $core_right $spine_bottom]
+create_blockage -soft -region [list $core_left $spine_top $core_right $core_top]
+
 source flow/rcw_top/pins.tcl
 
 set_routing_layers -signal $signal_layers

@@ -21,8 +21,8 @@ set south_taps {0.25 0.75}
 set rail_width 0.44
 set logic_strap_width 2.0
 set logic_strap_pitch 50.0
-set spine_strap_width 4.0
-set spine_strap_pitch 25.0
+set spine_strap_width 2.0
+set spine_strap_pitch 37.8
 set top_strap_width 10.0
 set top_strap_pitch 100.0
 set bus_width 30.0
@@ -30,3 +30,38 @@ set bus_spacing 5.0
 
 # placement
 set place_density 0.65
+
+# scan: chain ports of each clock as the first and last bit of test_scan_in, and the axes that cut the flops into chains
+# The chains run along the spine from the west edge to the east edge, so the flops are cut into strips across it.
+set scan_chains {clk_core {64 94} clk_cfg {95 95}}
+set scan_cut {y}
+set sync_first_stage {*_sync.stage1*}
+
+# clock tree
+# The partitions' clock pins are sinks with the insertion delay of their own trees, so the top's registers
+# are balanced to the partitions' registers, not to their pins.
+set clock_root_cell sg13g2_buf_16
+set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_diameter 200
+set clock_max_skew 0.3
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+set cap_margin 20
+set slew_margin 10
+
+# routing
+# Shares of each layer's tracks held back from global routing, and more on the lower layers where cells stand.
+set route_adjustment 0.15
+set pin_reserve {Metal2 0.65 Metal3 0.5}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# clock latency of the plan at the top's registers, reached by a chain at the clock pin
+set clock_root_port clk_core
+set clock_root_latency 4.3
+set clock_delay_cell sg13g2_buf_2
+
+# layers whose supply wires above a width (um) need more space (um) to signal wires than the LEF gives
+set wide_spacing {TopMetal1 {2.5 5.0} TopMetal2 {2.5 5.0}}

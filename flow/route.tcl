@@ -1,0 +1,109 @@
+source flow/kit.tcl
+source flow/$::env(FLOW_LEVEL)/settings.tcl
+set build $::env(FLOW_BUILD)
+
+set clock_tree_built 1
+open_stage $build/7_cts.odb constraints/$design.sdc $partition_views
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+if {[file exists flow/$design/antennas.tcl]} { source flow/$design/antennas.tcl }
+
+# global route
+# Cells need spare tracks on the lower layers for their pins, so that reserve is kept where the placer puts logic.
+# Regions blocked for it keep only the general reserve: the gap between the bank columns in the partition, and
+# the channels between the partitions at the top, which hold no more than a few buffers.
+set block [ord::get_db_block]
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set die [$block getDieArea]
+set xs [list [$die xMin] [$die xMax]]
+set ys [list [$die yMin] [$die yMax]]
+set blocked {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked $box
+  lappend xs [$box xMin] [$box xMax]
+  lappend ys [$box yMin] [$box yMax]
+}
+set xs [lsort -integer -unique $xs]
+set ys [lsort -integer -unique $ys]
+foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+    set x [expr {($left + $right) / 2}]
+    set y [expr {($bottom + $top) / 2}]
+    set free 1
+    foreach box $blocked {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set free 0 }
+    }
+    if {!$free} continue
+    set region [lmap value [list $left $bottom $right $top] { expr {$value / 1e3} }]
+    foreach {layer adjustment} $pin_reserve {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+  }
+}
+# Beside a supply wire wider than the limit, the deck asks for more space than the router knows over long
+# runs, so each such wire gets routing blockages of the difference along both long sides for as long as routing lasts.
+set wide_blockages {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      if {![dict exists $wide_spacing [$layer getName]]} continue
+      lassign [dict get $wide_spacing [$layer getName]] wide space
+      if {min([$box getDX], [$box getDY]) <= round($wide * 1e3)} continue
+      set margin [expr {round($space * 1e3) - [$layer getSpacing]}]
+      if {[$box getDX] >= [$box getDY]} {
+        set sides [list [list [$box xMin] [expr {[$box yMax]}] [$box xMax] [expr {[$box yMax] + $margin}]] \
+                        [list [$box xMin] [expr {[$box yMin] - $margin}] [$box xMax] [$box yMin]]]
+      } else {
+        set sides [list [list [expr {[$box xMax]}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]] \
+                        [list [expr {[$box xMin] - $margin}] [$box yMin] [$box xMin] [$box yMax]]]
+      }
+      foreach side $sides {
+        lappend wide_blockages [odb::dbObstruction_create $block $layer {*}$side]
+      }
+    }
+  }
+}
+puts "route: [llength $wide_blockages] blockages beside wide supply wires"
+
+global_route -congestion_report_file $build/logs/8_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners
+
+# repair on global routes
+# Extracted wires load the drivers more than the global routes foretell, so the limits keep a margin.
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# antennas on global routes
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corners
+report_design_area
+
+# fill before detailed routing, with no decap cells, which break Metal1 spacing
+filler_placement $fillers
+global_connect
+
+detailed_route -output_drc $build/logs/8_route_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $build/logs/8_antenna.rpt]
+if {$antennas} {
+  repair_antennas $antenna_cell
+  global_connect
+  detailed_route -output_drc $build/logs/8_route_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $build/logs/8_antenna.rpt]
+}
+puts "route: $antennas antenna violations"
+foreach blockage $wide_blockages { odb::dbObstruction_destroy $blockage }
+
+save_stage $build/8_route

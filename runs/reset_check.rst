@@ -1,0 +1,33 @@
+Four-state reset check
+======================
+
+The project's four-state simulation holds both resets for their minimum of
+80 ns from time zero and then checks every control output for unknown
+values over 400 cycles with register accesses and FFT beats. Its first run
+on the RTL failed.
+
+::
+
+  XCHECK FAIL: dop_last unknown at 392 clk_core edges after reset
+
+``dop_last`` was loaded only through the gated clock of the output
+register, and had no reset, so it stayed unknown until the first output
+beat. It was given its own asynchronous reset. The same failure showed on
+the synthesized and placed netlists, which were made from the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Before
+     - After
+   * - RTL
+     - FAIL (392 unknown cycles)
+     - PASS
+   * - bad input (core reset never asserted)
+     - fails as it must
+     - fails as it must
+
+The MBIST simulation passed on the RTL and on both netlists, 10,266 cycles
+from reset to ``test_mbist_done``, and reported bank 9 alone when one bit of
+that bank was held stuck.

@@ -33,7 +33,7 @@ define merge_gds
 	tail -1 $(3)
 endef
 
-.PHONY: all part top placed signoff synth floorplan place ci-flow ci-equiv early early-part early-top
+.PHONY: all part top placed signoff synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts
 .PHONY: check-floorplan check-floorplan-part check-floorplan-top check-floorplan-bad clean FORCE
 all: part top
 part: $(PART)/final.gds $(PART_VIEWS)
@@ -186,10 +186,26 @@ $(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds flow/merge_gds.py
 	$(call merge_gds,$(TOP)/final.def,$@,$(TOP)/logs/9_gds.log,$(KIT_LEFS) $(PART)/rcw_part.lef,$(KIT_GDS) $(PART)/final.gds)
 
 # sign-off of both levels from their GDS, the partition first, since the top's check of levels reads its run
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed
+SIGNOFF_FLAGS ?=
+FINAL_NETLISTS = $(TOP)/final.v $(PART)/final.v
+
 signoff: part top
 	status=0; \
-	signoff run signoff/rcw_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rcw_part || status=1; \
-	signoff run signoff/rcw_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rcw_top || status=1; \
+	signoff run signoff/rcw_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcw_part || status=1; \
+	signoff run signoff/rcw_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcw_top || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+# the project's own checks of what the command does not judge, on the final netlists and layouts
+signoff-scripts:
+	status=0; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) sim-scan || status=1; \
+	$(MAKE) power-check || status=1; \
+	$(MAKE) sim-xcheck SIM_NETLIST="$(FINAL_NETLISTS)" || status=1; \
+	$(MAKE) sim-mbist SIM_NETLIST="$(FINAL_NETLISTS)" || status=1; \
+	$(MAKE) sim-mbist-fault SIM_NETLIST="$(FINAL_NETLISTS)" || status=1; \
 	exit $$status
 
 # constraints and taps before routing, on what each level has placed

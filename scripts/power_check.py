@@ -299,6 +299,12 @@ def width_at(buckets, x0, y0, x1, y1):
     return best
 
 
+# The solver can put a via array's node on the centre line of the strap above
+# it, a few microns outside the array's cut box, so an array that holds
+# neither end is looked for within this distance of both ends.
+VIA_REACH_UM = 5.0
+
+
 def via_at(buckets, x0, y0, x1, y1):
     best, distance = None, None
     for point in ((x0, y0), (x1, y1)):
@@ -307,6 +313,17 @@ def via_at(buckets, x0, y0, x1, y1):
                 gap = math.hypot(point[0] - via[0], point[1] - via[1])
                 if distance is None or gap < distance:
                     best, distance = via, gap
+    if best is not None:
+        return best
+    for point in ((x0, y0), (x1, y1)):
+        for dx in (-buckets.size, 0.0, buckets.size):
+            for dy in (-buckets.size, 0.0, buckets.size):
+                for box, via in buckets.at(point[0] + dx, point[1] + dy):
+                    outside_x = max(box[0] - point[0], 0.0, point[0] - box[2])
+                    outside_y = max(box[1] - point[1], 0.0, point[1] - box[3])
+                    gap = math.hypot(outside_x, outside_y)
+                    if gap <= VIA_REACH_UM and (distance is None or gap < distance):
+                        best, distance = via, gap
     return best
 
 

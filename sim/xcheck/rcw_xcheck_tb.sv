@@ -6,9 +6,11 @@ module rcw_xcheck_tb;
   localparam real CFG_PERIOD = 40.0;
   localparam real CFG_OFFSET = 7.0;
   localparam real RESET_NS = 80.0;
-  // dop_last and test_scan_out are judged from 8 clk_core cycles after the
-  // release, the bound for the data ports to open. The reset synchronizer and
-  // pipeline (four stages) have released every register by then.
+  // dop_last is judged from 8 clk_core cycles after the release, the bound for
+  // the data ports to open. The reset synchronizer and pipeline (four stages)
+  // have released every register by then. The scan outputs are not control
+  // outputs: in a netlist they show the last flop of each chain, which may be
+  // a data register without reset.
   localparam int SETTLE_CYCLES = 8;
   localparam int RUN_CYCLES = 400;
   localparam int BURST_BEATS = 12;
@@ -145,9 +147,6 @@ module rcw_xcheck_tb;
       end
       if (settled && $isunknown(dop_last)) begin
         report("dop_last", $sformatf("%b", dop_last));
-      end
-      if (settled && $isunknown(test_scan_out)) begin
-        report("test_scan_out", $sformatf("%h", test_scan_out));
       end
     end
   end

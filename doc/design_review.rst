@@ -28,7 +28,7 @@ runs by their plusarg), not its result.
      - high
      - Write FIFO of 40 words with its almost-full threshold derived from
        the words in flight. Padded rates stated (Plan, Write FIFO).
-     - ``+test=wide_zone`` with that table and concurrent two-word reads,
+     - ``+test=zones`` with that table scaled to ``NUM_BINS`` and concurrent two-word reads,
        ``in_cycles_per_beat`` at 2.0
    * - DR-2
      - A release request is accepted in cycle 0 and the next request in
@@ -64,7 +64,7 @@ runs by their plusarg), not its result.
        side of the handshake. Address and data holding flops are not reset,
        the minimum reset lengths cover both synchronizers, and register
        writes are safe to repeat.
-     - ``+test=resets``, each reset alone and both together at minimum
+     - ``+test=reset_traffic`` and ``+test=reset_sweep``, each reset alone and both together at minimum
        length, from a random start state, in every cycle of a register
        transfer, with an access in the first cycle after each reset
    * - DR-5
@@ -76,7 +76,7 @@ runs by their plusarg), not its result.
        budget and copied in one cycle to a committed table, which the next
        frame start takes. Offsets come from the write address's running
        sum.
-     - ``+test=commits`` with both buffers busy, exactly at the budget, one
+     - ``+test=commit`` with both buffers busy, exactly at the budget, one
        bin over it, and with a width outside 4 to 12
    * - DR-6
      - A sequencer that raises ``A_BIST_EN`` with the first write at
@@ -125,7 +125,7 @@ runs by their plusarg), not its result.
        boundary, into a six-entry response buffer in the top. The read
        scheduler issues a command only when it holds a credit.
      - ``out_cycles_per_bin_chirp`` of ``+test=workload`` at 2.0, and
-       ``+test=stalls`` with long random stretches of ``dop_ready`` low
+       ``+test=random`` with long random stretches of ``dop_ready`` low
    * - R2-1
      - The released buffer goes to the writer after the release request's
        chirp 0 command, and ``dop_ready`` then stays low for 600 cycles.
@@ -136,7 +136,7 @@ runs by their plusarg), not its result.
      - A beat of chirp n is accepted into a released buffer only after the
        release request's chirp n command has been issued (Plan, Request
        binding and release).
-     - ``+test=swap`` with ``dop_ready`` low for 600 cycles after the
+     - ``+test=swap`` with ``dop_ready`` low for 20 x ``NUM_BINS`` cycles after the
        release request's chirp 0 command
    * - R2-2
      - The staging table holds 39 bins at 12 bits and 89 at 4 bits, which
@@ -146,7 +146,7 @@ runs by their plusarg), not its result.
      - medium
      - ``COMMIT`` is acknowledged only after the check and the copy, so no
        staging write can fall between them.
-     - ``+test=commits`` with a staging write right after the commit's
+     - ``+test=commit`` with a staging write right after the commit's
        acknowledge
    * - R2-3
      - Port hold was signed off against neighbours clocked at 4.3 ns,
@@ -170,8 +170,8 @@ runs by their plusarg), not its result.
        mismatch sets a ``FRAMING`` bit and abandons the frame without
        marking it full, and the input restarts at the next ``fft_sof``
        (Interface, Input port).
-     - ``+test=resets`` with a core reset at bin 57 of chirp 5 and the FFT
-       continuing, and the framing errors of ``+test=commits``
+     - ``+test=reset_traffic`` with a core reset at bin 57 of chirp 5 and the FFT
+       continuing, and the framing errors of ``+test=framing``
    * - R2-5
      - With the wide zone at the end of the chirp, the last words reach the
        banks about 37 cycles after the last beat. Full was declared only
@@ -183,5 +183,5 @@ runs by their plusarg), not its result.
        and only chirp 15 commands wait for ``wr_done`` from all four
        partitions. Chirps 0 to 14 are in their banks long before (Plan,
        Frame buffers).
-     - ``+test=wide_zone`` with the wide zone last, and
+     - ``+test=zones`` with the wide zone last, and
        ``in_cycles_per_beat`` of ``+test=workload``

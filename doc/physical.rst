@@ -514,3 +514,69 @@ and to the east pins without registers. A chain of 500 flops shifts in
 Register groups with an enable are gated by ``rcw_clock_gate``
 (``sg13g2_slgcp_1``), whose test enable is ``test_scan_en``, so every gate
 is open during shift.
+
+As built
+--------
+
+The figures above are the plan's derivations. The layouts of the first
+whole sign-off runs (P1 for the partition, T1 for the top, in runs/) differ
+from them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derived
+     - As built
+   * - partition core
+     - 2190 x 1460 µm
+     - 2090.9 x 1394.8 µm, 52.5% utilized (cells 0.476 mm²)
+   * - gap between the bank columns
+     - 41 µm
+     - 50 µm, with the lower-layer routing reserve kept to where cells sit
+   * - partition Metal5 straps
+     - 2.0 µm at 37.8 µm
+     - 4.0 µm at 50 µm
+   * - top die
+     - 4470 x 3420 µm
+     - 4323 x 3324 µm, side margins of 40 µm
+   * - spine Metal5 straps
+     - 2.0 µm at 37.8 µm
+     - 2.0 µm at 37.8 µm
+   * - partition clock tree
+     - 2.0 ns, 0.4 ns skew
+     - 1.06 to 1.46 ns, 0.16 ns skew at the registers (P1)
+   * - top registers
+     - 4.3 ns
+     - 4.30 ns mean, set by a buffer chain at the top of the top's tree
+   * - insertion and skew across the hierarchy
+     - 5.1 ns, 0.8 ns
+     - 4.856 ns, 0.522 ns (flat timing, X1)
+   * - scan chains
+     - 16 per partition, 32 of the top's own
+     - partition 314 or 315 flops; top 31 of 280 or 281 flops on
+       ``clk_core`` and one of 81 on ``clk_cfg``
+
+Supply taps
+~~~~~~~~~~~
+
+The taps are on TopMetal2, at 1/6, 1/2 and 5/6 of the die's width on the
+north edge and at 1/4 and 3/4 on the south edge. They are the power sources
+of the top's sign-off configuration. Coordinates are in µm from the die's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - x
+     - VDD y
+     - VSS y
+   * - north
+     - 734.9, 2161.5, 3588.1
+     - 3276.3
+     - 3241.3
+   * - south
+     - 1080.8, 3242.3
+     - 42.1
+     - 77.1

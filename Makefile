@@ -33,7 +33,7 @@ define merge_gds
 	tail -1 $(3)
 endef
 
-.PHONY: all part top placed signoff synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts
+.PHONY: all part top placed signoff synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts handoff
 .PHONY: check-floorplan check-floorplan-part check-floorplan-top check-floorplan-bad clean FORCE
 all: part top
 part: $(PART)/final.gds $(PART_VIEWS)
@@ -231,6 +231,16 @@ check-floorplan-top: $(TOP)/6_place.odb
 # the same check must reject a floorplan with a flipped bank, a pin on the wrong edge and no keep-outs
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py rcw_part tests/cases/bad_floorplan.def
+
+# views for chip integration: layouts, netlists, parasitics, constraints, and the partition's abstract and timing views
+HANDOFF = $(BUILD)/handoff
+
+handoff: part top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rcw_part $(HANDOFF)/rcw_top
+	cp $(PART)/final.gds $(PART)/final.v $(PART)/final.spef $(PART_VIEWS) $(HANDOFF)/rcw_part/
+	cp constraints/rcw_part*.sdc $(HANDOFF)/rcw_part/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/rcw_top/
+	cp constraints/rcw_top*.sdc $(HANDOFF)/rcw_top/
 
 include ci.mk
 include power.mk

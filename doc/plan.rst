@@ -365,3 +365,27 @@ location after the first global placement. A chain holds one clock domain
 and at most about 500 flops, and never ends on a synchronizer's first
 stage. Register groups with an enable are gated by ``rcw_clock_gate``
 (sg13g2_slgcp_1, test enable on ``test_scan_en``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1a438bf``. From then on an RTL change needs a
+reason from a report, a review or a failing test, and is made as an ECO
+where the frozen design must still rebuild. The supply taps are fixed with
+it, on TopMetal2 at the top's edges (µm from the die's south-west corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - x
+     - VDD y
+     - VSS y
+   * - north
+     - 734.9, 2161.5, 3588.1
+     - 3276.3
+     - 3241.3
+   * - south
+     - 1080.8, 3242.3
+     - 42.1
+     - 77.1

@@ -163,3 +163,55 @@ come from the rebuilt one. The same script was tried in plain OpenSTA for
 the functional slow session and stopped with an error after it had found
 the nets that cross a partition pin unannotated, so no second timer
 confirms the figures.
+
+Run X3
+------
+
+The check ran again on the layouts of the whole sign-off runs P3 and T3,
+which were rebuilt from the committed scripts. It failed by 8 ps.
+
+::
+
+  func  fast setup   3.119 ...  hold  -0.008 ...  insertion 2.008  skew 0.203 ... FAIL
+  Startpoint: fft_data[211] (input port clocked by clk_core)
+  Endpoint: u_input_port.beat_data[211]$_DFF_P_
+    1.891   data arrival time (input delay at the mean arrival 1.703, one delay cell)
+    1.900   data required time (register clock at 1.969, hold 0.119)
+   -0.008   slack (VIOLATED)
+
+The input register's clock arrives 0.27 ns after the mean arrival of the
+port registers, from which the input's minimum delay of 0 counts, and the
+capacitance of the fast corner is taken at 0.88 of nominal. The sign-off
+command's own timing of the top, with its extraction and the partitions'
+views, passed hold on the same layout at +0.071 ns. The miss stands in
+signoff/pending under ``flat_timing``. The fix is a larger hold margin on
+the top's input ports in the flow, and a new whole run of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Insertion
+     - Skew
+   * - func, mbist, slow
+     - +0.148
+     - +0.175
+     - 4.834
+     - 0.467
+   * - func, mbist, fast
+     - +3.119
+     - -0.008
+     - 2.008
+     - 0.203
+   * - shift, slow
+     - +1.562
+     - +0.175
+     - 4.834
+     - 0.467
+   * - shift, fast
+     - +6.769
+     - -0.008
+     - 2.008
+     - 0.203

@@ -112,3 +112,53 @@ runs are in the files named in the last column.
      - 
      - insertion 4.856, skew 0.522
      - flat_timing.rst
+   * - P2
+     - partition
+     - sign-off, with --record
+     - +1.186
+     - 0
+     - +0.088
+     - 
+     - 0
+     - 
+     - back_end.rst; FAIL only on a stale pending row for record
+   * - P3
+     - partition
+     - sign-off, with --record
+     - +1.186
+     - 0
+     - +0.088
+     - 
+     - 0
+     - 52.6%, cells 0.478 mm2
+     - SIGNOFF PASS
+   * - T3
+     - top
+     - sign-off, with --record
+     - +0.462
+     - 0
+     - +0.071
+     - 
+     - 0
+     - die 14.36 mm2, cells 0.760 mm2
+     - SIGNOFF PASS
+   * - X3
+     - both
+     - flat timing on P3 and T3
+     - +0.148
+     - 0
+     - -0.008
+     - 
+     - 
+     - insertion 4.834, skew 0.467
+     - flat_timing.rst, FAIL
+   * - S3
+     - both
+     - own scripts on P3 and T3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scan_shift.rst, power_check.rst; all pass but flat timing

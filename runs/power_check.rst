@@ -55,10 +55,32 @@ south-west corner of the stream band, with the channel close behind.
 Top and whole
 -------------
 
-The top's sign-off run had not finished when this record was written, so
-its drop, its density and the whole-chip sum (limit 2.0%, 24 mV per rail)
-are not yet checked. ``make power-check`` fails until ``build/signoff/rcw_top``
-holds a report and both current files.
+On the top's run T3 (82.7 mW at the workload with the four partitions,
+103.3 mW at 1.25 times) the check passed after one fix: six TopVia2 arrays
+per net had no matching via, because the solver puts an array's node on the
+strap's centre line a few microns outside its cut box, and an array within
+5 µm is now taken. The partitions' figures are those of P3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Top drop at 1.25 times
+     - Whole chip at 1.25 times
+     - Worst segment
+   * - VDD
+     - 3.641 mV (0.303%, share 1.5%)
+     - 3.641 + 0.458 = 4.099 mV (0.34%, limit 2.0%)
+     - Metal5 partition pin at (3218.7, 118.2), 30.1% of the limit
+   * - VSS
+     - 2.837 mV (0.236%)
+     - 2.837 + 0.529 = 3.366 mV (0.28%)
+     - Metal5 partition pin at (1068.7, 143.2), 21.7% of the limit
+
+The maps are ``doc/images/ir_rcw_top_vdd.png`` and
+``doc/images/ir_rcw_top_vss.png``, with the taps of the top's configuration
+marked. They show values only where the top's cells and the partitions'
+pins are, so the partitions are mostly grey.
 
 Not checked
 -----------

@@ -46,6 +46,12 @@ set general_budget [expr {0.4 * $core_period}]
 set fft_budget [expr {$rcw_mode eq "shift" ? $general_budget : 3.9}]
 set dop_budget [expr {$rcw_mode eq "shift" ? $general_budget : 4.4}]
 
+# The input delays count from the mean clock arrival of the port registers, so a register clocked after the mean
+# loses that much hold (0.27 ns at one fft_data register at the fast corner). The flow repairs the data buses, which
+# go straight to their registers, against 0.1 ns more than the general hold margin. The controls pass logic on their
+# way and keep their setup, and the sign-off modes keep the plain budget.
+set port_hold_margin [expr {$rcw_mode eq "flow" ? 0.1 : 0.0}]
+
 source /opt/signoff/sdc.tcl
 set core_ports [at_mean_arrival clk_core]
 set cfg_ports [at_mean_arrival clk_cfg]
@@ -54,6 +60,7 @@ set cfg_ports [at_mean_arrival clk_cfg]
 set fft_inputs [get_ports {fft_valid fft_data* fft_sof fft_eoc}]
 set_input_delay {*}$core_ports -max [expr {$fft_budget + $neighbour_late}] $fft_inputs
 set_input_delay {*}$core_ports -min 0.0 $fft_inputs
+set_input_delay {*}$core_ports -min [expr {0.0 - $port_hold_margin}] [get_ports fft_data*]
 set_output_delay {*}$core_ports -max $fft_budget [get_ports fft_ready]
 set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late}] [get_ports fft_ready]
 
@@ -62,6 +69,7 @@ set dop_inputs [get_ports {dop_req_valid dop_req_bin* dop_req_release dop_ready}
 set dop_outputs [get_ports {dop_req_ready dop_valid dop_data* dop_last}]
 set_input_delay {*}$core_ports -max [expr {$dop_budget + $neighbour_late}] $dop_inputs
 set_input_delay {*}$core_ports -min 0.0 $dop_inputs
+set_input_delay {*}$core_ports -min [expr {0.0 - $port_hold_margin}] [get_ports dop_req_bin*]
 set_output_delay {*}$core_ports -max $dop_budget $dop_outputs
 set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late}] $dop_outputs
 

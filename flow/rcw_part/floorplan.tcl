@@ -7,7 +7,7 @@ read_verilog $build/1_synth/$design.v
 link_design $design
 read_sdc constraints/$design.sdc
 
-# core size from the synthesized cells
+# utilization of the frozen core
 # Scan flops replace every flop after this step, so their extra area is counted here, and repair and the
 # clock tree come on top of that.
 set block [ord::get_db_block]
@@ -29,11 +29,15 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area * $repair_growth + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect)}] 0.48]
-set core_height [snap [expr {$core_width / $aspect}] 3.78]
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height]
+lassign $core_size core_width core_height
+set utilization [expr {($cell_area * $repair_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+lassign $utilization_band low high
+if {$utilization < $low || $utilization > $high} {
+  error [format "the netlist fills %.1f%% of the frozen core, outside %.0f to %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+}
 
 initialize_floorplan -site CoreSite -rows [expr {round($core_height / 3.78)}] -sites [expr {round($core_width / 0.48)}] \
   -core_space $core_space

@@ -2,8 +2,10 @@ set design rcw_part
 set partition_views {}
 
 # floorplan
-set utilization 0.52
-set aspect 1.5
+# The core is frozen at the size that the first full synthesis gave at 52% utilization and 3:2. The floorplan
+# still estimates the utilization from the netlist and stops outside the band.
+set core_size {2090.88 1394.82}
+set utilization_band {0.50 0.54}
 set repair_growth 1.08
 set core_space {7.56 7.56 7.68 7.68}
 set bank_channel 150.0

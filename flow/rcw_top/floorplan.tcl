@@ -18,6 +18,9 @@ set partitions [lsort -dictionary $partitions]
 set part_master [[ord::get_db] findMaster rcw_part]
 set part_width [expr {[$part_master getWidth] / 1e3}]
 set part_height [expr {[$part_master getHeight] / 1e3}]
+if {abs($part_width - [lindex $partition_size 0]) > 0.001 || abs($part_height - [lindex $partition_size 1]) > 0.001} {
+  error [format "the partition is %.2f x %.2f um, not the frozen %.2f x %.2f um" $part_width $part_height {*}$partition_size]
+}
 
 # spine height from the west edge, which holds the FFT port and the test inputs on two horizontal layers
 set west_pins [llength [concat [get_ports {fft_*}] [get_ports {test_mode test_scan_en test_mbist test_scan_in*}]]]
@@ -41,6 +44,10 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / 1e3}]
 set die_height [expr {[$die yMax] / 1e3}]
 puts [format "floorplan: die %.1f x %.1f um" $die_width $die_height]
+set outline [lmap edge {xMin yMin xMax yMax} { expr {[$die $edge] / 1e3} }]
+foreach edge $outline frozen $die_box {
+  if {abs($edge - $frozen) > 0.001} { error "die $outline differs from the frozen $die_box" }
+}
 
 # The northern row is R0 and the southern row mirrored (MX), so that every partition's pin edge faces the spine.
 set west $core_left

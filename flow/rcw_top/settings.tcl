@@ -4,6 +4,10 @@ set partition_views [list [dict create \
   lef $part_build/rcw_part.lef slow $part_build/rcw_part_slow.lib fast $part_build/rcw_part_fast.lib]]
 
 # floorplan
+# The die is frozen at the size that the frozen partition gave with these margins, and the floorplan stops
+# when the partition or the die comes out different, since the supply taps are placed on this outline.
+set partition_size {2106.24 1409.94}
+set die_box {0.32 2.06 4323.04 3324.34}
 set supply_margin 100.0
 set side_margin 40.0
 set spine_height 300.0
@@ -46,8 +50,8 @@ set clock_cluster_diameter 200
 set clock_max_skew 0.3
 
 # timing repair
-set setup_margin 0.05
-set hold_margin 0.1
+set setup_margin 0.25
+set hold_margin 0.15
 set cap_margin 20
 set slew_margin 10
 

@@ -18,6 +18,7 @@ proc finish {line} {
   set verdict [expr {[llength $::faults] ? "FAIL" : "PASS"}]
   set file [open $::result w]
   puts $file "$line $verdict"
+  if {[info exists ::port_slacks]} { puts $file "  ports: [join $::port_slacks {, }]" }
   foreach fault $::faults { puts $file "  $fault" }
   close $file
   puts "flat: $line $verdict"
@@ -171,6 +172,26 @@ foreach {name through far} [list into $into startpoint leaving $leaving endpoint
 }
 if {![dict size $facing]} { fail "no top register faces the partitions" }
 
+# port classes
+# The worst slack of the paths from each class of input ports and to each class of output ports, so that a thin
+# margin shows in the class where it lies. A class without timed paths in this mode prints a dash.
+set port_slacks {}
+foreach {class pattern} {fft fft_* dop dop_* cfg cfg_* test test_*} {
+  foreach {direction option} {in -from out -to} {
+    set ports [get_ports -quiet $pattern -filter "direction == [expr {$direction eq {in} ? {input} : {output}}]"]
+    if {![llength $ports]} continue
+    set figures {}
+    foreach side {max min} {
+      set paths [find_timing_paths -path_delay $side $option $ports -group_path_count 1 -endpoint_path_count 1]
+      lappend figures [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "-"}]
+    }
+    lappend port_slacks "$class $direction [join $figures /]"
+  }
+}
+foreach {name key} {in into out leaving} {
+  lappend port_slacks [format "partition %s %.3f/%.3f" $name $across($key,max) $across($key,min)]
+}
+
 # clock arrival
 # The late arrival of the rising clk_core edge at every flop and memory clock pin. Its maximum is the insertion
 # delay and its spread the skew, with the derates on every pin alike.
@@ -213,6 +234,7 @@ set report [open $out/${mode}_$corner.rpt w]
 puts $report [format "clock pins %d (top %d facing the partitions), sram pins %d, unloaded unannotated drivers %d" \
   [dict size $arrivals] [dict size $facing] [expr {2 * [llength $srams]}] $unloaded]
 puts $report [format "latest %s %.3f\nearliest %s %.3f" $late_pin $insertion $early_pin [dict get $arrivals $early_pin]]
+puts $report "setup/hold slack by port class: [join $port_slacks {, }]"
 close $report
 with_output_to_variable text {
   report_checks -path_delay max -digits 3

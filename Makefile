@@ -33,8 +33,8 @@ define merge_gds
 	tail -1 $(3)
 endef
 
-.PHONY: all part top placed signoff synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts handoff
-.PHONY: check-floorplan check-floorplan-part check-floorplan-top check-floorplan-bad clean FORCE
+.PHONY: all part top placed signoff drc-extra antenna-strict antenna-strict-bad synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts handoff
+.PHONY: check-floorplan check-floorplan-part check-floorplan-taps check-floorplan-top check-floorplan-bad clean FORCE
 all: part top
 part: $(PART)/final.gds $(PART_VIEWS)
 top: $(TOP)/final.gds
@@ -208,6 +208,20 @@ signoff-scripts:
 	$(MAKE) sim-mbist-fault SIM_NETLIST="$(FINAL_NETLISTS)" || status=1; \
 	exit $$status
 
+# the kit's extra DRC rules on the top's GDS, outside CI and the routine runs (over an hour on one core)
+drc-extra: top
+	signoff run signoff/rcw_top_drc.toml --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rcw_top_drc
+
+# the stricter antenna deck for partition edges on the top's GDS, outside CI (about half an hour), and a gate on a
+# large Metal1 plate without a diode, which it must reject
+ANTENNA_DIR = $(BUILD)/antenna_strict
+antenna-strict: top
+	scripts/antenna_strict.sh $(TOP)/final.gds rcw_top $(ANTENNA_DIR)
+antenna-strict-bad:
+	mkdir -p $(ANTENNA_DIR)_bad
+	klayout -b -r tests/cases/antenna_bad.py -rd out=$(ANTENNA_DIR)_bad/antenna_bad.gds
+	! scripts/antenna_strict.sh $(ANTENNA_DIR)_bad/antenna_bad.gds antenna_bad $(ANTENNA_DIR)_bad
+
 # constraints and taps before routing, on what each level has placed
 SIGNOFF_JOBS ?= 4
 TOP_EARLY = $(if $(wildcard $(TOP)/6_place.def),$(TOP)/6_place.def,$(TOP)/1_synth/rcw_top.v)
@@ -222,15 +236,20 @@ ci-equiv: $(PART)/5_global.odb
 	$(call prove_equivalence,rcw_part,$(BUILD)/equiv/rcw_part,$(PART)/5_global.v,$(RTL_FILES),$(PART)/1_synth/stages)
 
 # floorplan and scan targets on what each level has placed
-check-floorplan: check-floorplan-part $(if $(wildcard $(TOP)/6_place.def),check-floorplan-top)
+check-floorplan: check-floorplan-part check-floorplan-taps $(if $(wildcard $(TOP)/6_place.def),check-floorplan-top)
 check-floorplan-part: $(PART)/6_place.odb
 	python3 scripts/check_floorplan.py rcw_part $(PART)/6_place.def --netlist $(PART)/6_place.v
+check-floorplan-taps:
+	python3 scripts/check_floorplan.py rcw_top
 check-floorplan-top: $(TOP)/6_place.odb
 	python3 scripts/check_floorplan.py rcw_top $(TOP)/6_place.def --lef $(PART)/rcw_part.lef --netlist $(TOP)/6_place.v
 
-# the same check must reject a floorplan with a flipped bank, a pin on the wrong edge and no keep-outs
-check-floorplan-bad:
+# the same check must reject a floorplan with a flipped bank, a pin on the wrong edge and no keep-outs, a core
+# off its frozen size, and a supply tap off its bus and the document's table
+check-floorplan-bad: $(PART)/6_place.odb
 	! python3 scripts/check_floorplan.py rcw_part tests/cases/bad_floorplan.def
+	! python3 scripts/check_floorplan.py rcw_part $(PART)/6_place.def --settings tests/cases/bad_outline_settings.tcl
+	! python3 scripts/check_floorplan.py rcw_top --config tests/cases/bad_taps.toml
 
 # views for chip integration: layouts, netlists, parasitics, constraints, and the partition's abstract and timing views
 HANDOFF = $(BUILD)/handoff

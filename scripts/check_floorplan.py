@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
@@ -72,6 +73,22 @@ def check_floorplan(level, die, rows, components, pins, blockages, sizes, settin
     targets = TARGETS[level]
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 3.78)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
+
+    # frozen outline
+    if "core_size" in settings:
+        frozen = [float(v) for v in settings["core_size"].split()]
+        if abs(core_width - frozen[0]) > 0.01 or abs(core_height - frozen[1]) > 0.01:
+            faults.append(f"core {core_width:.2f} x {core_height:.2f} um, frozen at {frozen[0]:.2f} x {frozen[1]:.2f} um")
+    if "die_box" in settings:
+        frozen = [float(v) for v in settings["die_box"].split()]
+        if any(abs(a - b) > 0.01 for a, b in zip(die, frozen)):
+            faults.append(f"die {' '.join(f'{v:.2f}' for v in die)}, frozen at {' '.join(f'{v:.2f}' for v in frozen)}")
+    if "partition_size" in settings and "rcw_part" in sizes:
+        frozen = [float(v) for v in settings["partition_size"].split()]
+        if any(abs(a - b) > 0.01 for a, b in zip(sizes["rcw_part"], frozen)):
+            faults.append(f"partition {sizes['rcw_part'][0]:.2f} x {sizes['rcw_part'][1]:.2f} um, frozen at "
+                          f"{frozen[0]:.2f} x {frozen[1]:.2f} um")
+    print(f"{level}: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
     macros = [c for c in components if c[1] == targets["macro"]]
     if len(macros) != targets["macro_count"]:
         faults.append(f"{len(macros)} instances of {targets['macro']}, expected {targets['macro_count']}")
@@ -148,6 +165,71 @@ def check_floorplan(level, die, rows, components, pins, blockages, sizes, settin
         faults.append(f"the flow routes signals up to {top}, expected {targets['top_layer']}")
 
 
+def read_buses(path):
+    """y of the TopMetal2 supply buses of each net, from a DEF's special nets"""
+    text = Path(path).read_text()
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        return None
+    buses = {}
+    for block in section[1].split("\n    - ")[1:]:
+        net = block.split()[0]
+        for y in re.findall(r"TopMetal2 30000 \+ SHAPE RING \( \S+ (\d+) \) \( \S+ \1 \)", block):
+            buses.setdefault(net, set()).add(int(y) / 1000)
+    return buses
+
+
+def read_doc_taps(path):
+    text = Path(path).read_text()
+    section = re.search(r"^Supply taps\n~+\n(.*?)(?=^\S[^\n]*\n[~=-]+\n|\Z)", text, re.M | re.S)
+    if not section:
+        return None
+    taps = {"VDD": [], "VSS": []}
+    rows = re.findall(r"^\s+\* - (north|south)\n\s+- ([\d., ]+)\n\s+- ([\d.]+)\n\s+- ([\d.]+)", section[1], re.M)
+    for edge, xs, vdd, vss in rows:
+        for x in xs.split(","):
+            taps["VDD"].append((float(x), float(vdd)))
+            taps["VSS"].append((float(x), float(vss)))
+    return taps
+
+
+def check_taps(settings, config, doc, def_file, faults):
+    """the taps of the top's configuration against the document's table, the settings and the buses"""
+    before = len(faults)
+    sources = tomllib.loads(Path(config).read_text()).get("power", {}).get("sources", {})
+    configured = {net: sorted((point[1], point[2]) for point in points if point[0] == "TopMetal2")
+                  for net, points in sources.items()}
+    if sorted(configured) != ["VDD", "VSS"] or not all(len(v) == 5 for v in configured.values()):
+        faults.append(f"the configuration has {', '.join(f'{n}: {len(v)}' for n, v in configured.items()) or 'no'} "
+                      "taps, expected five of each on TopMetal2")
+        return
+    documented = read_doc_taps(doc)
+    if documented is None:
+        faults.append(f"no supply tap table in {doc}")
+    elif {net: sorted(points) for net, points in documented.items()} != configured:
+        faults.append("the document's tap table differs from the configuration")
+
+    die = [float(v) for v in settings["die_box"].split()]
+    shares = [float(v) for v in settings["north_taps"].split() + settings["south_taps"].split()]
+    expected_x = sorted(round(share * die[2], 1) for share in shares)
+    for net, points in configured.items():
+        if sorted(x for x, _ in points) != expected_x:
+            faults.append(f"{net} taps at x {sorted(x for x, _ in points)}, the settings give {expected_x}")
+
+    if def_file:
+        buses = read_buses(def_file)
+        if not buses:
+            faults.append(f"no TopMetal2 supply buses in {def_file}")
+            return
+        for net, points in configured.items():
+            for x, y in points:
+                if not any(abs(y - bus) < 0.06 for bus in buses.get(net, ())):
+                    faults.append(f"{net} tap at {x}, {y} is on no {net} bus (buses at {sorted(buses.get(net, ()))})")
+    if len(faults) == before:
+        print(f"taps: {sum(len(v) for v in configured.values())} on TopMetal2 agree with the document and the settings"
+              + (" and lie on their buses" if def_file else ", buses not read"))
+
+
 def check_chains(netlist, faults):
     text = Path(netlist).read_text()
     cells = []
@@ -194,17 +276,24 @@ def check_chains(netlist, faults):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(TARGETS))
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", nargs="?", help="placed DEF; without it only the taps are checked (rcw_top)")
     parser.add_argument("--netlist")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings")
+    parser.add_argument("--config", default="signoff/rcw_top.common.toml", help="configuration with the supply taps")
+    parser.add_argument("--doc", default="doc/physical.rst", help="document with the supply tap table")
     args = parser.parse_args()
 
     settings = read_settings(args.settings or f"flow/{args.level}/settings.tcl")
-    sizes = read_sizes(KIT_LEFS + args.lef)
-    die, rows, components, pins, blockages = read_def(args.def_file)
     faults = []
-    check_floorplan(args.level, die, rows, components, pins, blockages, sizes, settings, faults)
+    if args.def_file:
+        sizes = read_sizes(KIT_LEFS + args.lef)
+        die, rows, components, pins, blockages = read_def(args.def_file)
+        check_floorplan(args.level, die, rows, components, pins, blockages, sizes, settings, faults)
+    elif args.level != "rcw_top":
+        parser.error("a DEF is needed for the partition")
+    if args.level == "rcw_top":
+        check_taps(settings, args.config, args.doc, args.def_file, faults)
     if args.netlist:
         check_chains(args.netlist, faults)
     for fault in faults:

@@ -35,7 +35,7 @@ step mbist-fault make sim-mbist-fault
 step flow make ci-flow
 step equiv make ci-equiv
 step early make early-part early-top-synth
-step floorplan make check-floorplan-part
+step floorplan make check-floorplan-part check-floorplan-taps
 step floorplan-bad make check-floorplan-bad
 
 echo "ci: failed steps:${failures:- none}"

@@ -1,0 +1,53 @@
+set design rcw_part
+set partition_views {}
+
+# floorplan
+# The core is frozen at the size that the first full synthesis gave at 52% utilization and 3:2. The floorplan
+# still estimates the utilization from the netlist and stops outside the band.
+set core_size {2090.88 1398.60}
+set utilization_band {0.50 0.54}
+set repair_growth 1.08
+set core_space {7.56 7.56 7.68 7.68}
+set bank_channel 150.0
+set bank_column_gap 50.0
+set bank_halo 10.0
+
+# layers
+set signal_layers Metal2-Metal5
+set pin_layer Metal4
+
+# power grid
+set rail_width 0.44
+set logic_strap_width 2.0
+set logic_strap_pitch 50.0
+set block_strap_width 4.0
+set block_strap_pitch 50.0
+
+# placement
+set place_density 0.60
+
+# scan: chain ports of each clock as the first and last bit of test_scan_in, and the axes that cut the flops into chains
+set scan_chains {clk_core {0 15}}
+set scan_cut {x y}
+set sync_first_stage {*_sync.stage1*}
+
+# clock tree
+set clock_root_cell sg13g2_buf_16
+set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_diameter 200
+set clock_max_skew 0.3
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+set cap_margin 20
+set slew_margin 10
+
+# routing
+# Shares of each layer's tracks held back from global routing, and more on the lower layers where cells stand.
+set route_adjustment 0.15
+set pin_reserve {Metal2 0.65 Metal3 0.5}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+# layers whose supply wires above a width (um) need more space (um) to signal wires than the LEF gives
+set wide_spacing {}

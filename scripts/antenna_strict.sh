@@ -20,7 +20,7 @@ if [ "$edits" -ne 4 ]; then
 fi
 
 start=$(date +%s)
-klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" \
+klayout -b -r "$out/strict.drc" -rd threads="${ANTENNA_THREADS:-8}" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" \
   > "$out/klayout.log" 2>&1 || { tail -5 "$out/klayout.log"; echo "ANTENNA FAIL" | tee "$out/verdict"; exit 1; }
 echo "antenna: $gds ($top) in $(( $(date +%s) - start )) s"
 python3 scripts/antenna_report.py "$out/antenna.lyrdb" | tee "$out/report.txt"

@@ -33,7 +33,7 @@ define merge_gds
 	tail -1 $(3)
 endef
 
-.PHONY: all part top placed signoff drc-extra antenna-strict antenna-strict-bad synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts handoff
+.PHONY: all part top placed signoff drc-extra pictures antenna-strict antenna-strict-bad synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts
 .PHONY: check-floorplan check-floorplan-part check-floorplan-taps check-floorplan-top check-floorplan-bad clean FORCE
 all: part top
 part: $(PART)/final.gds $(PART_VIEWS)
@@ -251,15 +251,14 @@ check-floorplan-bad: $(PART)/6_place.odb
 	! python3 scripts/check_floorplan.py rcw_part $(PART)/6_place.def --settings tests/cases/bad_outline_settings.tcl
 	! python3 scripts/check_floorplan.py rcw_top --config tests/cases/bad_taps.toml
 
-# views for chip integration: layouts, netlists, parasitics, constraints, and the partition's abstract and timing views
-HANDOFF = $(BUILD)/handoff
-
-handoff: part top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rcw_part $(HANDOFF)/rcw_top
-	cp $(PART)/final.gds $(PART)/final.v $(PART)/final.spef $(PART_VIEWS) $(HANDOFF)/rcw_part/
-	cp constraints/rcw_part*.sdc $(HANDOFF)/rcw_part/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/rcw_top/
-	cp constraints/rcw_top*.sdc $(HANDOFF)/rcw_top/
+# pictures of the GDS of both levels; doc/images/rcw_part.png and rcw_top.png are copies of these
+pictures: part top
+	mkdir -p $(BUILD)/pictures
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(PART)/final.gds -rd lyp=$(KIT)/sg13g2.lyp \
+	  -rd png=$(BUILD)/pictures/rcw_part.png -rd width=900 -rd height=602
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(TOP)/final.gds -rd lyp=$(KIT)/sg13g2.lyp \
+	  -rd png=$(BUILD)/pictures/rcw_top.png -rd width=860 -rd height=660
 
 include ci.mk
 include power.mk
+include handoff.mk

@@ -14,8 +14,10 @@ output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# the bench runs the banks on its own copy of the kit's functional model, which can hold an output bit stuck
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = "tb/rcw_bank_model.sv"
 
 [[mode]]
 name = "func"

@@ -13,8 +13,10 @@ sources.VDD = [["TopMetal2", 734.9, 3276.3], ["TopMetal2", 2161.5, 3276.3], ["To
 sources.VSS = [["TopMetal2", 734.9, 3241.3], ["TopMetal2", 2161.5, 3241.3], ["TopMetal2", 3588.1, 3241.3],
                ["TopMetal2", 1080.8, 77.1], ["TopMetal2", 3242.3, 77.1]]
 
+# the bench runs the banks on its own copy of the kit's functional model, which can hold an output bit stuck
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = "tb/rcw_bank_model.sv"
 
 [[macro]]
 name = "rcw_part"

@@ -96,7 +96,29 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_ROLE) $corner
 set ::env(SIGNOFF_CORNER) $corner_name
 set clock_tree_built 1
+# The port budgets count from the mean clock arrival at the top's own registers, as in the top's sign-off, where
+# the partitions are macros. Flat, the constraints' helper would average over the partitions' registers too,
+# which moved the reference 0.4 to 0.6 ns earlier, so its register list is narrowed to the top's as it is loaded.
+rename source flat_source
+proc source {args} {
+  uplevel 1 [list flat_source {*}$args]
+  if {[lindex $args end] eq "/opt/signoff/sdc.tcl" && [info commands ::clock_arrival::all_sinks] eq ""} {
+    rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+    proc ::clock_arrival::sinks {clock} {
+      set found {}
+      dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+        dict for {pin latency} $pins {
+          if {![string match u_part* [get_full_name $pin]]} { dict set found $corner $pin $latency }
+        }
+      }
+      return $found
+    }
+  }
+}
 read_sdc constraints/rcw_top_$mode.sdc
+rename source {}
+rename flat_source source
+if {[info commands ::clock_arrival::all_sinks] eq ""} { fail "the port reference was not narrowed to the top's registers" }
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

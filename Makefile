@@ -60,7 +60,7 @@ $(PART)/1_synth/rcw_part.v: $(PART)/synth.sum
 
 PART_STEP = FLOW_LEVEL=rcw_part FLOW_BUILD=$(PART)
 
-$(PART)/floorplan.sum: $(PART)/1_synth/rcw_part.v constraints/rcw_part.sdc $(KIT_TCL) $(wildcard flow/rcw_part/*.tcl) FORCE
+$(PART)/floorplan.sum: $(PART)/1_synth/rcw_part.v constraints/rcw_part.sdc $(KIT_TCL) $(filter-out %/abstract.tcl,$(wildcard flow/rcw_part/*.tcl)) FORCE
 	$(call checksum)
 $(PART)/2_floorplan.odb: $(PART)/floorplan.sum $(PART)/1_synth/rcw_part.v
 	$(call layout,flow/rcw_part/floorplan.tcl,$(PART)/logs/2_floorplan.log,$(PART_STEP))
@@ -138,7 +138,7 @@ $(TOP)/1_synth/rcw_top.v: $(TOP)/synth.sum
 
 TOP_STEP = FLOW_LEVEL=rcw_top FLOW_BUILD=$(TOP) FLOW_PART_BUILD=$(PART)
 
-$(TOP)/floorplan.sum: $(TOP)/1_synth/rcw_top.v $(PART_VIEWS) constraints/rcw_top.sdc $(KIT_TCL) $(wildcard flow/rcw_top/*.tcl) FORCE
+$(TOP)/floorplan.sum: $(TOP)/1_synth/rcw_top.v $(PART_VIEWS) constraints/rcw_top.sdc $(KIT_TCL) $(filter-out %/abstract.tcl,$(wildcard flow/rcw_top/*.tcl)) FORCE
 	$(call checksum)
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum $(TOP)/1_synth/rcw_top.v $(PART_VIEWS)
 	$(call layout,flow/rcw_top/floorplan.tcl,$(TOP)/logs/2_floorplan.log,$(TOP_STEP))

@@ -82,12 +82,167 @@ The maps are ``doc/images/ir_rcw_top_vdd.png`` and
 marked. They show values only where the top's cells and the partitions'
 pins are, so the partitions are mostly grey.
 
+Partition fed at the TopVia1 landings
+-------------------------------------
+
+In the top, a partition's supply enters its Metal5 pins only where a
+TopMetal1 strap of the same net crosses a pin and joins it by a TopVia1
+array. P3 fed each rail over the whole length of its pins, so no current
+ran along them. ``scripts/partition_sources.py`` computes the landings from
+the top's grid settings (10 µm straps at a 100 µm pitch, the first, a VSS
+strap, centred 25 µm from the core's west edge, which lies 40 µm inside the
+die), the partition placements of the top's floorplan DEF and the Metal5
+pins of the partition's LEF. ``make part-sources`` writes those of
+``u_part0`` as the partition's ``[power]`` sources to
+``signoff/rcw_part.sources.toml``.
+
+Landings
+~~~~~~~~
+
+``make part-sources-check`` compares the computed landings of all four
+instances with the TopVia1 arrays of the top's routed DEF, and the sources
+file with the landings of ``u_part0``. On the DEF of T3 each instance has
+588 landings per rail, 21 straps over 28 pins, and all 4,704 agree::
+
+  u_part0 at (40.32, 1814.4) N: landings VDD 588, VSS 588; against u_part0: VDD the same points; VSS the same points
+  u_part1 at (2176.8, 1814.4) N: landings VDD 588, VSS 588; against u_part0: VDD the same 588 points shifted by (-36.480, +0.000) um; VSS the same 588 points shifted by (+63.520, +0.000) um
+  u_part2 at (40.32, 102.06) FS: landings VDD 588, VSS 588; against u_part0: VDD the same points; VSS the same points
+  u_part3 at (2176.8, 102.06) FS: landings VDD 588, VSS 588; against u_part0: VDD the same 588 points shifted by (-36.480, +0.000) um; VSS the same 588 points shifted by (+63.520, +0.000) um
+    u_part3 VSS: 588 routed, 588 computed, 0 computed only, 0 routed only ok
+    signoff/rcw_part.sources.toml VSS: 588 sources, equal to the landings
+  SOURCES PASS
+
+The mirrored instances land on the same partition points as the R0
+instances north of them. The straps run north to south and mirroring about
+the x axis leaves x alone, so each strap crosses the same pins at the same
+partition x. The two columns do not. The eastern one starts 2136.48 µm
+east of the western one, which is no whole number of 100 µm pitches, so
+each landing of ``u_part1`` and ``u_part3`` lies 36.48 µm west of one of
+``u_part0`` (the VSS landings pair up at +63.52 µm, the same offset taken
+modulo the pitch). A configuration holds one set of sources, and the file
+holds the western column's.
+
+With the straps moved by 2 µm (``make part-sources-bad``) every landing of
+every instance differs from the routed DEF, and a sources file written from
+them is rejected::
+
+  FAIL u_part0 VDD: the computed landings differ from the routed TopVia1 arrays, for example at (117.32, 1859.46) um
+  FAIL .../shifted.sources.toml VSS: 588 sources, of which 588 are no landing of u_part0 and 588 landings are missing; regenerate it
+
+Run I1
+~~~~~~
+
+I1 ran the ``grid``, ``power`` and ``ir`` checks of the partition on the P3
+layout (``build/rcw_part/final.def``, the same file by its hash), with a
+copy of ``signoff/rcw_part.toml`` that also includes the sources file. Its
+output folder is ``/var/cache/rcw/h2/signoff/rcw_part``. The workload gave
+P3's 15.65 mW, and the drop stayed at the same cells::
+
+  PASS  ir           2 of 2 items passed, 248 s
+          note: static, with ideal supplies: VDD at the 588 points of power.sources; VSS at the 588 points of power.sources
+  drop/VDD 0.034417 % (at most 0.4), 0.413 mV at clkbuf_5_0__f_clk_core (125.237, 19.352)
+  drop/VSS 0.036667 % (at most 0.4), 0.44 mV at rebuffer1224 (995.485, 929.667)
+
+The power check ran on I1 and T3 with ``make power-check
+POWER_RUNS=/var/cache/rcw/h2/signoff POWER_TOP_RUNS=build/signoff
+POWER_PART_CONFIG=/var/cache/rcw/h2/rcw_part.toml`` and passed. It now
+compares each run's note on how a rail was fed with the sources of the
+configuration it is given, and draws a current density map beside each drop
+map. The table compares P3 and I1, both judged by this version of the
+script, at 1.25 times the workload. Current density is in percent of the
+LEF limit, per cut for the vias, and Via1 to Via3 carry the same current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - VDD fed over the pins (P3)
+     - VDD fed at the landings (I1)
+     - VSS fed over the pins (P3)
+     - VSS fed at the landings (I1)
+   * - IR drop
+     - 0.458 mV (0.038%)
+     - 0.516 mV (0.043%)
+     - 0.529 mV (0.044%)
+     - 0.550 mV (0.046%)
+   * - Metal1
+     - 7.86%
+     - 8.07%
+     - 7.82%
+     - 7.86%
+   * - Via1 to Via3
+     - 1.22%
+     - 1.23%
+     - 1.41%
+     - 1.46%
+   * - Metal4
+     - 2.21%
+     - 2.23%
+     - 1.98%
+     - 2.03%
+   * - Via4
+     - 0.92%
+     - 0.86%
+     - 0.86%
+     - 0.86%
+   * - Metal5
+     - 0.00%
+     - 1.47%
+     - 0.00%
+     - 1.85%
+
+::
+
+  VDD Metal5      1.47% of 2 mA/um, 0.1179 mA at wire (173.58, 45.06) to (177.78, 45.06), 4.00 um wide ok
+  VSS Metal5      1.85% of 2 mA/um, 0.1476 mA at wire (1320.18, 970.06) to (1324.38, 970.06), 4.00 um wide ok
+
+The drop rose by 0.047 mV on VDD and 0.017 mV on VSS at the workload
+(0.058 mV and 0.021 mV at 1.25 times), close to the 0.03 mV that the
+physical design derived for the pins between landings. The worst Metal5
+segments lie at a landing, where the current from both sides of a pin meets
+(for VSS in the channel between the bank rows). With T3 the whole chip passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Top (T3)
+     - Partition (I1)
+     - Whole chip at 1.25 times
+   * - VDD
+     - 3.641 mV
+     - 0.516 mV
+     - 4.157 mV (0.346%, limit 2.0%)
+   * - VSS
+     - 2.837 mV
+     - 0.550 mV
+     - 3.388 mV (0.282%)
+
+The maps of I1 are ``doc/images/ir_part_vdd.png``,
+``doc/images/ir_part_vss.png``, ``doc/images/ir_part_vdd_current.png`` and
+``doc/images/ir_part_vss_current.png``, with the 588 landing sources of each
+rail marked as small squares. Those of T3 are ``doc/images/ir_top_vdd.png``,
+``doc/images/ir_top_vss.png``, ``doc/images/ir_top_vdd_current.png`` and
+``doc/images/ir_top_vss_current.png``, with the five taps of each rail
+marked. The current density maps show the worst segment or via in each bin,
+over all layers. In the partition Metal1 leads, and at the top the Metal5
+pins of the partitions below the two south taps.
+
 Not checked
 -----------
 
-- The partition's run feeds each rail over the full length of its Metal5
-  pins, so Metal5 carries no current there. The drop and the current along
-  those pins between the top's TopVia1 landings are seen by neither level.
+- The eastern column's landings (``u_part1``, ``u_part3``) have not been
+  run as sources. Their pattern is the western one moved 36.48 µm west. A
+  run with them on the P3 layout was tried 17 times over 70 minutes and
+  ended each time in the power check, whose workload bench did not build
+  (``rcw_bank_fault_pkg`` not found).
+- I1 is on the P3 layout. The partition and the top have been rebuilt
+  since, and their next sign-off runs take the sources from the included
+  file.
+- The top's analysis draws each partition's load at one node on each of its
+  Metal5 pins, on the partition's centre line (x = 3229.92 µm for
+  ``u_part3``), so the top's Metal5 figures (30.1% and 21.7%) are that
+  model's. The current that the cells draw along the pins is I1's.
 - Cell pin connections are judged at the narrower side of the cell's pin
   shape, and a via array's current is assumed to split evenly between its
   cuts.

@@ -303,6 +303,7 @@ def width_at(buckets, x0, y0, x1, y1):
 # it, a few microns outside the array's cut box, so an array that holds
 # neither end is looked for within this distance of both ends.
 VIA_REACH_UM = 5.0
+MAP_STEP_UM = 4.0
 
 
 def via_at(buckets, x0, y0, x1, y1):
@@ -344,7 +345,44 @@ def read_csv(path, columns):
 
 # one level
 
-def check_level(level, folder, lef, cell_lefs, maps):
+# sources of a sign-off configuration, through its includes
+
+def config_sources(path):
+    if not path.is_file():
+        fail(f"configuration {path} is missing, so the run's sources are unknown")
+        return {}
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    sources = {}
+    includes = config.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        sources.update(config_sources(REPO / include))
+    sources.update(config.get("power", {}).get("sources", {}))
+    return sources
+
+
+# The run's note says how each net was fed. A run fed otherwise than the
+# configuration given here would get the wrong taps marked on its maps.
+def check_feed(level, report, sources):
+    notes = " ".join(report.get("checks", {}).get("ir", {}).get("notes", []))
+    for net in ("VDD", "VSS"):
+        points = re.search(rf"\b{net} at the (\d+) points of power.sources", notes)
+        pins = re.search(rf"\b{net} over its (\d+) pin shapes", notes)
+        if points:
+            fed = f"at {points.group(1)} sources"
+            if int(points.group(1)) != len(sources.get(net, [])):
+                fail(f"{level} {net}: the run was fed {fed}, the configuration has {len(sources.get(net, []))}")
+        elif pins:
+            fed = f"over {pins.group(1)} pin shapes"
+            if sources.get(net):
+                fail(f"{level} {net}: the run was fed {fed}, but the configuration has {len(sources[net])} sources")
+        else:
+            fail(f"{level} {net}: the run's IR notes do not say how the net was fed")
+            continue
+        print(f"  {net} fed {fed}")
+
+
+def check_level(level, folder, config, lef, cell_lefs, maps):
     print(f"{level} ({folder})")
     limits, kinds, cut_sizes, tech_vias = lef
     result = {}
@@ -385,13 +423,9 @@ def check_level(level, folder, lef, cell_lefs, maps):
     for name, count in unknown_vias.items():
         fail(f"{level}: via {name} ({count} placed) has no definition in the DEF or the technology LEF")
 
-    sources = {}
-    design = report.get("top", folder.name)
-    config = REPO / "signoff" / f"{design}.toml"
-    if config.is_file():
-        with open(config, "rb") as handle:
-            for net, points in tomllib.load(handle).get("power", {}).get("sources", {}).items():
-                sources[net] = [("point", (point[1], point[2])) for point in points]
+    sources = {net: [("point", (point[1], point[2])) for point in points]
+               for net, points in config_sources(config).items()}
+    check_feed(level, report, sources)
 
     for net in nets:
         ground = uses.get(net) == "GROUND" or net.startswith(("VSS", "GND"))
@@ -418,19 +452,24 @@ def check_level(level, folder, lef, cell_lefs, maps):
             fail(f"{level} {net}: drop {scaled:.3f} mV exceeds the level's share of {share:.2f} mV")
         result[net] = scaled
 
+        marks = sources.get(net) or [("box", rect) for layer, rect in pins.get(net, [])]
         if maps is not None and nodes:
-            marks = sources.get(net) or [("box", rect) for layer, rect in pins.get(net, [])]
-            write_map(maps / f"ir_{design}_{net.lower()}.png",
-                      die, nodes, LOAD_SCALE, marks, net)
+            write_map(maps / f"ir_{level}_{net.lower()}.png", die,
+                      [(x, y, drop * LOAD_SCALE * 1000) for x, y, drop in nodes], marks,
+                      f"{net} drop {LOAD_SCALE:g}x", "{:.2f} mV", "0 mV")
 
-        check_density(level, folder, net, limits, kinds, via_defs, wires[net], pin_shapes[net], vias[net])
+        densities = check_density(level, folder, net, limits, kinds, via_defs, wires[net], pin_shapes[net], vias[net])
+        if maps is not None and densities:
+            write_map(maps / f"ir_{level}_{net.lower()}_current.png", die,
+                      [(x, y, ratio * 100) for x, y, ratio in densities], marks,
+                      f"{net} current {LOAD_SCALE:g}x", "{:.1f}%", "0%")
     return result
 
 
 def check_density(level, folder, net, limits, kinds, via_defs, wires, pin_shapes, placed_vias):
     segments = read_csv(folder / "ir" / f"{net}.current.csv", CURRENT_COLUMNS)
     if segments is None:
-        return
+        return []
     wire_index = {}
     for layer, boxes in wires.items():
         buckets = Buckets(20.0)
@@ -455,6 +494,7 @@ def check_density(level, folder, net, limits, kinds, via_defs, wires, pin_shapes
     worst = {}
     missing = defaultdict(int)
     count = 0
+    samples = []
     for layer0, x0, y0, layer1, x1, y1, amps in segments:
         count += 1
         x0, y0, x1, y1 = float(x0), float(y0), float(x1), float(y1)
@@ -490,6 +530,8 @@ def check_density(level, folder, net, limits, kinds, via_defs, wires, pin_shapes
         ratio = density / limits[layer]
         if layer not in worst or ratio > worst[layer][0]:
             worst[layer] = (ratio, milliamps, where, area_ratio)
+        steps = max(1, int(math.hypot(x1 - x0, y1 - y0) / MAP_STEP_UM))
+        samples.extend((x0 + (x1 - x0) * k / steps, y0 + (y1 - y0) * k / steps, ratio) for k in range(steps + 1))
 
     if count == 0:
         fail(f"{level} {net}: the current file has no segments")
@@ -509,9 +551,10 @@ def check_density(level, folder, net, limits, kinds, via_defs, wires, pin_shapes
         print(f"  {net} {layer:9} {ratio:7.2%} of {limits[layer]:g} {unit}, {milliamps:.4f} mA at {where}{extra} {status}")
         if ratio > DENSITY_SHARE:
             fail(f"{level} {net} {layer}: current density {ratio:.1%} of the LEF limit exceeds {DENSITY_SHARE:.0%}")
+    return samples
 
 
-# drop maps
+# drop and current density maps
 
 FONT = {
     "0": "01110 10001 10011 10101 11001 10001 01110", "1": "00100 01100 00100 00100 00100 00100 01110",
@@ -522,7 +565,12 @@ FONT = {
     ".": "00000 00000 00000 00000 00000 01100 01100", "m": "00000 00000 11010 10101 10101 10101 10101",
     "V": "10001 10001 10001 01010 01010 00100 00100", "D": "11100 10010 10001 10001 10001 10010 11100",
     "S": "01111 10000 10000 01110 00001 00001 11110", "x": "00000 00000 10001 01010 00100 01010 10001",
-    " ": "00000 00000 00000 00000 00000 00000 00000",
+    " ": "00000 00000 00000 00000 00000 00000 00000", "%": "11000 11001 00010 00100 01000 10011 00011",
+    "d": "00001 00001 01101 10011 10001 10011 01101", "r": "00000 00000 10110 11001 10000 10000 10000",
+    "o": "00000 00000 01110 10001 10001 10001 01110", "p": "00000 00000 11110 10001 11110 10000 10000",
+    "c": "00000 00000 01110 10000 10000 10001 01110", "u": "00000 00000 10001 10001 10001 10011 01101",
+    "e": "00000 00000 01110 10001 11111 10000 01110", "n": "00000 00000 10110 11001 10001 10001 10001",
+    "t": "01000 01000 11100 01000 01000 01001 00110",
 }
 EMPTY, BLACK, WHITE = 250, 251, 252
 
@@ -553,19 +601,19 @@ def draw_text(pixels, width, x, y, text, scale=2):
         x += 6 * scale
 
 
-def write_map(path, die, nodes, scale, marks, net):
+def write_map(path, die, values, marks, title, top_format, bottom_label):
     x_min, y_min, x_max, y_max = die
     span = max(x_max - x_min, y_max - y_min)
     pitch = span / 300
     columns = int(math.ceil((x_max - x_min) / pitch))
     rows = int(math.ceil((y_max - y_min) / pitch))
     grid = [None] * (columns * rows)
-    for x, y, drop in nodes:
+    for x, y, value in values:
         i = min(columns - 1, max(0, int((x - x_min) / pitch)))
         j = min(rows - 1, max(0, int((y - y_min) / pitch)))
         k = j * columns + i
-        if grid[k] is None or drop > grid[k]:
-            grid[k] = drop
+        if grid[k] is None or value > grid[k]:
+            grid[k] = value
 
     # fill single empty bins between cells so that only large blank areas stay grey
     filled = list(grid)
@@ -577,7 +625,7 @@ def write_map(path, die, nodes, scale, marks, net):
                 if len(around) >= 3:
                     filled[j * columns + i] = max(around)
 
-    top = max(drop for _, _, drop in nodes) * scale * 1000
+    top = max(value for _, _, value in values)
     zoom = 3
     margin, bar = 36, 130
     width = columns * zoom + 2 * margin + bar
@@ -586,7 +634,7 @@ def write_map(path, die, nodes, scale, marks, net):
     for j in range(rows):
         for i in range(columns):
             value = filled[j * columns + i]
-            index = EMPTY if value is None else min(239, int(value * scale * 1000 / top * 239)) if top > 0 else 0
+            index = EMPTY if value is None else min(239, int(value / top * 239)) if top > 0 else 0
             for dy in range(zoom):
                 row = (margin + (rows - 1 - j) * zoom + dy) * width
                 start = row + margin + i * zoom
@@ -600,8 +648,16 @@ def write_map(path, die, nodes, scale, marks, net):
         if 0 <= px < width and 0 <= py < height:
             pixels[py * width + px] = BLACK
 
+    # hundreds of taps get a small square each, so that the map stays readable between them
+    small = len(marks) > 40
     for kind, shape in marks:
-        if kind == "point":
+        if kind == "point" and small:
+            px, py = to_pixel(*shape)
+            for d in range(-2, 3):
+                for edge in (-2, 2):
+                    dot(px + d, py + edge)
+                    dot(px + edge, py + d)
+        elif kind == "point":
             px, py = to_pixel(*shape)
             for d in range(-9, 10):
                 for t in (-1, 0, 1):
@@ -631,9 +687,9 @@ def write_map(path, die, nodes, scale, marks, net):
         index = int((bar_height - 1 - py) / max(1, bar_height - 1) * 239)
         start = (margin + py) * width + bar_x
         pixels[start:start + 20] = bytes([index]) * 20
-    draw_text(pixels, width, bar_x + 26, margin, f"{top:.2f} mV")
-    draw_text(pixels, width, bar_x + 26, margin + bar_height - 14, "0 mV")
-    draw_text(pixels, width, margin, 8, f"{net} {scale:g}x")
+    draw_text(pixels, width, bar_x + 26, margin, top_format.format(top))
+    draw_text(pixels, width, bar_x + 26, margin + bar_height - 14, bottom_label)
+    draw_text(pixels, width, margin, 8, title)
 
     raw = b"".join(b"\x00" + bytes(pixels[row * width:(row + 1) * width]) for row in range(height))
     colors = palette()
@@ -655,11 +711,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--part", type=Path, required=True, help="sign-off output folder of the partition")
     parser.add_argument("--top", type=Path, help="sign-off output folder of the top")
+    parser.add_argument("--part-config", type=Path, default=REPO / "signoff/rcw_part.toml",
+                        help="configuration of the partition's run, for its sources")
+    parser.add_argument("--top-config", type=Path, default=REPO / "signoff/rcw_top.toml",
+                        help="configuration of the top's run, for its taps")
     parser.add_argument("--lef", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
     parser.add_argument("--cell-lef", type=Path, action="append", default=[],
                         help="LEF of cells and macros whose supply pins carry grid current")
-    parser.add_argument("--maps", type=Path, help="folder for the drop maps")
+    parser.add_argument("--maps", type=Path, help="folder for the drop and current density maps")
     parser.add_argument("--part-only", action="store_true", help="judge the partition without the whole-chip sum")
     arguments = parser.parse_args()
 
@@ -669,9 +729,11 @@ def main():
         return 1
     lef = read_tech_lef(arguments.lef)
 
-    drops = {"part": check_level("part", arguments.part, lef, arguments.cell_lef, arguments.maps)}
+    drops = {"part": check_level("part", arguments.part, arguments.part_config, lef, arguments.cell_lef,
+                                 arguments.maps)}
     if arguments.top:
-        drops["top"] = check_level("top", arguments.top, lef, arguments.cell_lef, arguments.maps)
+        drops["top"] = check_level("top", arguments.top, arguments.top_config, lef, arguments.cell_lef,
+                                   arguments.maps)
     elif not arguments.part_only:
         fail("no top run given, so the whole chip's drop is unchecked")
 

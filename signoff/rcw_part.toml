@@ -1,4 +1,4 @@
-include = "signoff/rcw_part.limits.toml"
+include = ["signoff/rcw_part.limits.toml", "signoff/rcw_part.sources.toml"]
 design = "designs/rcw_part.json"
 
 [files]

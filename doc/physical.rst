@@ -20,9 +20,18 @@ macros over the core. The cells are estimated at 0.6 mm² after repair,
 write FIFO included. Each bank (``RM_IHPSG13_1P_1024x64_c2_bm_bist``) is
 784.48 x 336.46 µm, so the four take 1.056 mm². The core needs
 (0.6 + 1.056) / 0.52 = 3.18 mm², which at 3:2 is 2190 x 1460 µm
-(3.197 mm², 51.8% utilized). The cell area is the plan's estimate. The area
-after repair from the first synthesis and placement, recorded in runs/,
-replaces it, and the core is resized at the same ratio and utilization.
+(3.197 mm², 51.8% utilized). The cell area is the plan's estimate.
+
+The core was sized once more from the first full synthesis, whose cells
+come to 0.426 mm² with scan flops, or 0.460 mm² with the 8% that repair
+and the clock tree add. With the banks that gives
+(0.460 + 1.056) / 0.52 = 2.916 mm², which at 3:2, on the grid of 0.48 µm
+sites and 3.78 µm rows, is 4356 sites by 369 rows, or 2090.88 x 1394.82 µm.
+The core is frozen at that size, and with the 7.56 µm and 7.68 µm core
+spaces the partition is 2106.24 x 1409.94 µm (2.970 mm²). The floorplan
+still estimates the utilization from each netlist and stops outside 50 to
+54%, so a netlist that no longer fits the frozen core is caught before
+placement.
 
 Regions
 ~~~~~~~
@@ -274,8 +283,9 @@ Metal5 tracks and 6% of Metal4.
 At the estimated load the partition's drop stays under 0.5 mV. A bank's
 3.2 mA enters through some 600 Via4 arrays where Metal5 crosses its pins,
 and a cell's current reaches a Metal4 strap within 30 µm of rail. The drop
-along the Metal5 pins between two TopVia1 landings, which neither level's
-analysis sees, is about 0.03 mV at the 100 µm pitch of the top's straps.
+along the Metal5 pins between two TopVia1 landings is about 0.03 mV at the
+100 µm pitch of the top's straps. The partition's analysis includes it,
+because it feeds the partition at those landings.
 
 Top grid
 ~~~~~~~~
@@ -337,6 +347,93 @@ have to spread the load. At the
 estimated load the metal runs at about 1% of its current limit and the most
 loaded vias at under 20%, even with the LEF's cut limits taken per unit cut
 area.
+
+Drop and current density as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's analysis is fed at its five taps per rail. The partition's is fed
+where the top feeds it, at the TopVia1 landings of the top's TopMetal1
+straps on its Metal5 pins. Its sign-off configuration includes
+``signoff/rcw_part.sources.toml``, which ``make part-sources`` writes from
+the top's grid settings, the partition placements of the top's floorplan and
+the partition's LEF. It holds one Metal5 source at every landing of
+``u_part0``, 588 per rail (21 straps over 28 pins), and ``make
+part-sources-check`` compares the landings of all four instances with the
+TopVia1 arrays of the top's routed DEF. A mirrored instance lands on the
+same partition points as the instance north of it. The eastern column lands
+36.48 µm further west on every pin, because the columns are 2136.48 µm
+apart, which is no whole number of strap pitches.
+
+The table gives the worst figures at 1.25 times the workload's power, from
+the power check on the partition's run I1 (the P3 layout fed at the
+landings) and the top's run T3. Current density is in percent of the
+technology LEF's DC limit, per cut for the vias. Via1 to Via3 form one stack
+under each Metal4 strap and carry the same current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition VDD
+     - Partition VSS
+     - Top VDD
+     - Top VSS
+   * - IR drop
+     - 0.516 mV (0.043%)
+     - 0.550 mV (0.046%)
+     - 3.641 mV (0.303%)
+     - 2.837 mV (0.236%)
+   * - Metal1
+     - 8.1%
+     - 7.9%
+     - 11.9%
+     - 12.0%
+   * - Via1 to Via3
+     - 1.2%
+     - 1.5%
+     - 2.0%
+     - 2.1%
+   * - Metal4
+     - 2.2%
+     - 2.0%
+     - 1.7%
+     - 1.8%
+   * - Via4
+     - 0.9%
+     - 0.9%
+     - 1.5%
+     - 1.7%
+   * - Metal5
+     - 1.5%
+     - 1.9%
+     - 30.1%
+     - 21.7%
+   * - TopVia1
+     -
+     -
+     - 1.8%
+     - 0.7%
+   * - TopMetal1
+     -
+     -
+     - 3.3%
+     - 3.4%
+   * - TopVia2
+     -
+     -
+     - 0.3%
+     - 0.2%
+   * - TopMetal2
+     -
+     -
+     - 2.5%
+     - 2.4%
+
+The whole chip drops 3.641 + 0.516 = 4.157 mV (0.35%) on VDD and
+2.837 + 0.550 = 3.388 mV (0.28%) on VSS. The top's Metal5 figures are
+partition pins as the top's analysis sees them. It draws a partition's load
+at one node on each pin, on the partition's centre line, so the current
+that the cells draw along the pins is the partition's figure.
 
 Clock trees
 -----------
@@ -430,10 +527,10 @@ neighbour's register is clocked 0.8 ns later, so its data leaves 0.8 ns
 later than the budget assumes, and it also captures 0.8 ns later. The SDC
 therefore adds 0.8 ns to the -max of every input from a neighbour and takes
 it from the -min of every output to one. The extra setup time that this
-gives the outputs is not claimed. At the fast corner both trees are shorter
-in the same proportion, so the 0.8 ns is scaled by the ratio of the top's
-mean register arrival at the fast corner to that at the slow corner,
-measured on the built tree and recorded in runs/.
+gives the outputs is not claimed. At the other corners both trees are shorter
+in the same proportion, so the 0.8 ns is scaled by the delay of the clock
+buffers (``sg13g2_buf_8`` and ``sg13g2_buf_16``) against the slow corner's,
+to 0.53 ns at the typical corner and 0.37 ns at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +627,7 @@ from them as follows.
      - As built
    * - partition core
      - 2190 x 1460 µm
-     - 2090.9 x 1394.8 µm, 52.5% utilized (cells 0.476 mm²)
+     - 2090.88 x 1394.82 µm, frozen, 52.5% utilized (cells 0.476 mm²)
    * - gap between the bank columns
      - 41 µm
      - 50 µm, with the lower-layer routing reserve kept to where cells sit
@@ -539,7 +636,11 @@ from them as follows.
      - 4.0 µm at 50 µm
    * - top die
      - 4470 x 3420 µm
-     - 4323 x 3324 µm, side margins of 40 µm
+     - 4322.72 x 3322.28 µm, side margins of 40 µm, frozen: the partition
+       and the die are checked against these sizes at every floorplan
+   * - TopMetal2 supply buses
+     - 40 µm
+     - 30 µm, 5 µm apart, the VDD bus outside the VSS bus on both edges
    * - spine Metal5 straps
      - 2.0 µm at 37.8 µm
      - 2.0 µm at 37.8 µm
@@ -560,10 +661,12 @@ from them as follows.
 Supply taps
 ~~~~~~~~~~~
 
-The taps are on TopMetal2, at 1/6, 1/2 and 5/6 of the die's width on the
+The taps are on TopMetal2, at 0.17, 0.50 and 0.83 of the die's width on the
 north edge and at 1/4 and 3/4 on the south edge. They are the power sources
-of the top's sign-off configuration. Coordinates are in µm from the die's
-south-west corner.
+of the top's sign-off configuration, and the floorplan check holds that
+configuration, this table and the settings' shares equal, and each tap on
+its bus. Coordinates are in µm in the layout's frame, in which the die
+spans 0.32 to 4323.04 in x and 2.06 to 3324.34 in y.
 
 .. list-table::
    :header-rows: 1

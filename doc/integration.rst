@@ -1,0 +1,362 @@
+Integration
+===========
+
+The range-cube writer is delivered in IHP SG13G2 as the top ``rcw_top``,
+which holds four placements of the partition ``rcw_part``. Both levels are
+handed over. Runs named below (P3, T3, X3 and so on) are those of the
+table of runs.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level (``rcw_part`` and
+``rcw_top`` in place of ``LEVEL``) into ``build/handoff/LEVEL/`` and lists
+them with their kind, corner, mode, SHA-256, source and commit in
+``build/handoff/manifest.csv``. A commit with uncommitted changes is marked
+``-dirty``. The target fails when a view is missing, empty, or lacks what
+its kind must hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - final layout with the layouts of its cells and macros merged in
+   * - ``LEVEL.lef``
+     - abstract, with every layer that the level uses blocked over its
+       whole area
+   * - ``LEVEL_CORNER.lib``
+     - timing model of each corner (slow, typical, fast)
+   * - ``LEVEL.v``, ``LEVEL_logic.v``
+     - final netlist, with every cell and without the spacer, well tap, end
+       cap and antenna cells
+   * - ``LEVEL_CORNER.spef``
+     - parasitics of each corner
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - plain constraints of each mode (func, shift, mbist) and corner
+
+Each Liberty model is written in a session of its own, so that every corner
+gets its own clock-to-output. The top's models read a copy of its SDC with
+no driving cell on the clock ports, because a model writer can count that
+driver into every arc. The partition's models read its SDC with no driving
+cell at all, and are timed with its nominal extraction at every corner. In
+every mode and corner, each port's worst setup and hold slack on the top's
+models must agree with its netlist within 0.050 ns, the hold uncertainty
+(``rcw_top_liberty_check.txt``).
+
+The SPEF of a corner is the sign-off command's extraction where that run
+read the same DEF, and otherwise the flow's nominal SPEF with every
+capacitance scaled by 1.12 (slow) or 0.88 (fast). The plain SDC files are
+written on the final database with the corner's parasitics, so every port
+delay refers to a register of that corner's tree. A plain timer must find
+the same worst slack with each of them as with the mode's own SDC.
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply, temperature
+     - Interconnect
+   * - slow
+     - 1.08 V, 125 C
+     - max RC
+   * - typical
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - min RC
+
+Setup and hold are judged at the slow and fast corners, with 5% early and
+late derates on cells and nets. Power is taken at the typical corner. The
+kit's fast model of the SRAM is characterized at -55 C.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func, mbist
+     - shift
+     - Source
+   * - ``clk_core``
+     - 9.708 ns (103 MHz)
+     - 40 ns (25 MHz)
+     - common to the range FFT and the Doppler engine
+   * - ``clk_cfg``
+     - 40 ns (25 MHz)
+     - 40 ns
+     - asynchronous to ``clk_core``
+
+Both clock ports are on the north edge. Uncertainty is 0.3 ns for setup and
+0.05 ns for hold. Only the register port's own side runs on ``clk_cfg``,
+and its crossings pass two-stage synchronizers.
+
+The ports are timed register to register with the neighbours. The range FFT
+and the Doppler engine must clock their port registers 5.1 ns after the
+common clock source at the slow corner. The constraints assume that this is
+0.8 ns after the mean arrival at this block's port registers, planned at
+4.3 ns. At the typical and fast corners they assume 0.53 ns and 0.37 ns,
+which is the 0.8 ns scaled by the delay of the clock buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+     - Run
+   * - mean clk_core arrival at the top's registers, slow
+     - 4.3 ns
+     - 4.30 ns
+     - L4
+   * - latest clk_core arrival at any flop or SRAM clock pin, slow and fast
+     - 5.1 ns at most
+     - 4.834 ns, 2.008 ns
+     - X3
+   * - skew across the hierarchy, slow and fast
+     - 0.8 ns at most
+     - 0.467 ns, 0.203 ns
+     - X3
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in both clock domains. Both clocks must run while a
+reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - After the release
+   * - ``rst_core_n``
+     - 80 ns (2 ``clk_cfg`` cycles)
+     - ``fft_ready`` and ``dop_req_ready`` are low at the first 4
+       ``clk_core`` edges and rise at most 8 cycles after the release, and
+       a register access is acknowledged within 4 ``clk_cfg`` cycles plus
+       the access time
+   * - ``rst_cfg_n``
+     - 80 ns (2 ``clk_cfg`` cycles)
+     - a register request in the first ``clk_cfg`` cycle is carried out
+
+No order of release is required. The data ports and the partitions follow
+``rst_core_n`` alone, through the synchronizer and a two-stage pipeline of
+equal depth to each partition and to the top's datapath. Each side of the
+register port stays in reset until both resets are released into its
+domain. In ``test_mode`` the reset pins drive every register directly.
+
+Port timing
+-----------
+
+Every port delay counts from the mean clock arrival at the block's port
+registers. The constraints drive every input with ``sg13g2_buf_4`` and
+load every output with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget, input and output
+     - Modes
+   * - ``fft_``
+     - clk_core
+     - 3.9 ns
+     - func, mbist
+   * - ``dop_``
+     - clk_core
+     - 4.4 ns
+     - func, mbist
+   * - ``cfg_``
+     - clk_cfg
+     - 20 ns
+     - all
+   * - ``test_`` ports, ``fft_`` and ``dop_`` in shift
+     - clk_core, and clk_cfg for bit 95 of the scan ports
+     - 40% of the clock period (3.88 ns on ``clk_core`` outside shift)
+     - all
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - both
+     - release within 9.708 ns, no hold
+     - all
+
+The neighbour's later clock is added to the maximum delay of every ``fft_``
+and ``dop_`` input (4.7 ns and 5.2 ns at the slow corner) and subtracted
+from the minimum delay of every output to them (-0.8 ns). ``test_mode``,
+``test_scan_en`` and ``test_mbist`` are held constant in each mode, as the
+Interface document gives under Test modes. The top's own sign-off (T3) met
+every mode at +0.462 ns setup and +0.071 ns hold. The flat timing of both
+levels together (X3) met setup at +0.148 ns and missed hold at the fast
+corner by 8 ps on ``fft_data[211]``.
+
+Supply
+------
+
+The pad ring's straps must land on the top's TopMetal2 buses at the ten
+taps below. The taps are the sources of every drop analysis of the top and
+were fixed at RTL freeze. Coordinates are in µm in the layout's frame, in
+which the die spans 0.32 to 4323.04 in x and 2.06 to 3324.34 in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - x
+     - VDD y
+     - VSS y
+   * - north
+     - 734.9, 2161.5, 3588.1
+     - 3276.3
+     - 3241.3
+   * - south
+     - 1080.8, 3242.3
+     - 42.1
+     - 77.1
+
+The buses are 30 µm wide and 5 µm apart in the top's grid settings. On both
+edges the VDD bus lies outside the VSS bus, so a strap to a VSS tap must
+pass the VDD bus.
+
+The table gives the power of the workload for the whole block in the T3
+sign-off run, at the typical corner, and that power at 1.2 V as the
+current per rail. The split between the taps is solved by the drop
+analysis of T3, with each tap as an ideal source, and is not recorded per
+tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current per rail
+   * - workload
+     - 82.7 mW
+     - 68.9 mA
+   * - 1.25 times the workload
+     - 103.3 mW
+     - 86.1 mA
+
+At 1.25 times the workload, the drops of the top (T3) and of the partition
+fed at its TopVia1 landings (I1) add up to 4.157 mV (0.35%) on VDD and 3.388 mV
+(0.28%) on VSS, and the worst current density is 30.1% of the LEF limit,
+on a partition's Metal5 pin as the top's analysis sees it (T3). The pad
+ring and the package are outside these figures.
+
+Scan
+----
+
+Shift mode holds ``test_mode`` and ``test_scan_en`` high, ``test_mbist``
+low and both resets high, with both clocks at 40 ns (25 MHz).
+``test_scan_en`` is also the test enable of every clock gate. The
+partitions' chains pass through the spine without registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Scan port bits
+     - Clock
+     - Flops per chain
+   * - partition, alone
+     - 0 to 15 of its own ports
+     - clk_core
+     - 315 on bit 0, 314 on the others
+   * - top, through ``u_part0`` to ``u_part3``
+     - 16p to 16p + 15 for ``u_partp``
+     - clk_core
+     - 315 on bits 0, 16, 32 and 48, 314 on the others
+   * - top, own registers
+     - 64 to 94
+     - clk_core
+     - 280 on bits 70, 74, 78, 82, 86, 90 and 94, 281 on the others
+   * - top, register port side
+     - 95
+     - clk_cfg
+     - 81
+
+A load of the longest chain takes 315 cycles (12.6 µs). The shift
+simulation of the final netlists (S3) measured every chain at its traced
+length. It ran without timing, and hold on the scan paths rests on the
+static timing of the shift mode. No capture cycle was simulated, and
+capture (``test_mode`` high, ``test_scan_en`` low) is not a timed mode.
+
+Memory test
+-----------
+
+MBIST runs March C- on all 16 banks at once, 10 times 1024 operations at
+the functional period. ``test_mbist`` is set high while ``rst_core_n`` is
+low and kept steady until the test ends, with ``test_mode`` and
+``test_scan_en`` low, and the test starts when the core leaves reset.
+``test_mbist_done`` rises 10,266 ``clk_core`` cycles after the release
+(S3), and ``test_mbist_fail`` rises with it where any bank failed. Both
+hold until the next core reset, which with ``test_mbist`` low returns the
+block to functional mode. A fail bit per bank is read from the ``MBIST``
+register (bit 4p + k for bank k of partition p). The simulation of the
+final netlists passed, and with one bit of bank 9 held stuck it reported
+bank 9 alone.
+
+In MBIST mode ``fft_ready``, ``dop_req_ready`` and ``dop_valid`` stay low.
+Register reads work, and writes to ``STAGE`` and ``COMMIT`` are ignored.
+
+Frame capacity
+--------------
+
+``NUM_BINS``, a parameter of ``rcw_top``, is 64 in this design. A frame
+then holds 64 range bins of 16 chirps, and the budget of a chirp is
+4096 bits per partition, padding included. At full rate a frame takes 2048
+cycles each way. Each bank uses 64 of the 128 words of every chirp slot,
+half of its 1024 words. A request on the 7-bit ``dop_req_bin`` for bin 64
+or above returns zero samples and sets ``FRAMING.bin``.
+
+At 128 the banks are used in full, a frame holds 128 bins and takes 4096
+cycles each way, and the budget is 8192 bits. The partition does not
+change, because its write FIFO is sized for 128 bins. The top grows by
+42 register bits a bin in its width and offset tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_BINS``
+     - Top cells (S1)
+     - Top registers (S1)
+   * - 64
+     - 17,187
+     - 8,766
+   * - 128
+     - 22,689
+     - 11,178
+
+The top at 128 bins was placed once (L1, +0.48 ns setup) on the floorplan
+of that time. The die has since been frozen with the top at 64 bins, so
+another value needs a new synthesis, layout and sign-off of the top.
+
+Open items at release
+---------------------
+
+The design is not signed off, although the sign-off command passes at both
+levels (P3, T3). These items are open:
+
+* Flat timing across the hierarchy misses fast-corner hold by 8 ps on
+  ``fft_data[211]`` (X3). The top's constraints now give the flow 0.1 ns
+  more hold margin on the data buses, and no new run of the top is
+  recorded.
+* The top's DRC of T3 left out the kit's extra rules, and no run of them
+  or of the stricter antenna deck for partition edges is recorded.
+* No run of ``make handoff`` is recorded, so the top's abstract and models
+  and their check against the layout are unproven.
+* Surviving mutants of the partition's configuration are listed in the
+  Testbench document, section Known survivors.
+* The top has 17,573 cells (T3) against its estimate of 14,000.
+* The partition's drop was analysed with the landings of the western
+  column as sources. The eastern column's were not run.
+* Flat timing did not run the typical corner, and its corner RC is scaled
+  from the nominal extraction.

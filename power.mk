@@ -23,13 +23,16 @@ power-check-part:
 	python3 scripts/power_check.py --part $(POWER_RUNS)/rcw_part --part-only $(POWER_CONFIGS) \
 	  $(POWER_CELL_LEFS) --lef $(POWER_KIT_LEF)/sg13g2_tech.lef --maps $(POWER_MAPS)
 
-# the same check must reject a Metal4 strap that carries 3.2 mA
+# the same check must reject a Metal4 strap that carries 3.2 mA, and taps that carry 6 of a rail's 10 mA
 power-check-bad:
 	mkdir -p $(POWER_MAPS)
 	! python3 scripts/power_check.py --part tests/cases/power_bad --part-only \
 	  --part-config tests/cases/power_bad/config.toml --lef $(POWER_KIT_LEF)/sg13g2_tech.lef > $(POWER_MAPS)/bad.log
 	cat $(POWER_MAPS)/bad.log
 	grep -q "FAIL part VDD Metal4: current density" $(POWER_MAPS)/bad.log
+	! python3 scripts/power_check.py --part tests/cases/tap_bad --taps-only tests/cases/tap_bad > $(POWER_MAPS)/taps_bad.log
+	cat $(POWER_MAPS)/taps_bad.log
+	grep -q "FAIL taps VDD: the taps carry 6.00 mA, but the run's 12.00 mW at 1.2 V is 10.00 mA" $(POWER_MAPS)/taps_bad.log
 
 # partition supply sources at the TopVia1 landings of the top's grid
 PART_SOURCES := signoff/rcw_part.sources.toml

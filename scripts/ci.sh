@@ -37,6 +37,7 @@ step equiv make ci-equiv
 step early make early-part early-top-synth
 step floorplan make check-floorplan-part check-floorplan-taps
 step floorplan-bad make check-floorplan-bad
+step power-bad make power-check-bad
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

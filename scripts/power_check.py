@@ -361,6 +361,56 @@ def config_sources(path):
     return sources
 
 
+# Current per supply tap: the solver's script gives each source as a box on its layer, and the current
+# that leaves a tap is the sum over the segments and vias with one node on that layer inside the box.
+# The taps of a rail must carry the rail's whole current, the run's power over the supply.
+TAP_SHARE_TOLERANCE = 0.01
+
+
+def tap_currents(level, folder, net, power_mw):
+    script = folder / "ir" / f"{net}.tcl"
+    if not script.is_file():
+        fail(f"{level} {net}: {script} is missing, so the tap currents are unknown")
+        return None
+    found = re.search(r"^set ::so::sources \[list (.*)\]$", script.read_text(), re.M)
+    boxes = re.findall(r'\[list "(\w+)" \[list "(\d+)" "(\d+)" "(\d+)" "(\d+)"\]\]', found.group(1)) if found else []
+    if not boxes:
+        fail(f"{level} {net}: {script.name} gives no source boxes, so the tap currents are unknown")
+        return None
+    boxes = [(layer, *(int(value) / 1000 for value in corners)) for layer, *corners in boxes]
+    segments = read_csv(folder / "ir" / f"{net}.current.csv", CURRENT_COLUMNS)
+    if segments is None:
+        return None
+
+    def tap_of(layer, x, y):
+        for index, (tap_layer, x0, y0, x1, y1) in enumerate(boxes):
+            if layer == tap_layer and x0 - 1e-6 <= x <= x1 + 1e-6 and y0 - 1e-6 <= y <= y1 + 1e-6:
+                return index
+        return None
+
+    currents = [0.0] * len(boxes)
+    for layer0, x0, y0, layer1, x1, y1, amps in segments:
+        first, second = tap_of(layer0, float(x0), float(y0)), tap_of(layer1, float(x1), float(y1))
+        if first != second:
+            for index in (first, second):
+                if index is not None:
+                    currents[index] += abs(float(amps)) * 1000
+    total = sum(currents)
+    expected = power_mw / SUPPLY
+    print(f"  {net} taps, mA at the workload and at {LOAD_SCALE} times:")
+    if len(boxes) <= 20:
+        for (layer, x0, y0, x1, y1), milliamps in zip(boxes, currents):
+            print(f"    {layer} ({(x0 + x1) / 2:.2f}, {(y0 + y1) / 2:.2f}): {milliamps:.2f}, {milliamps * LOAD_SCALE:.2f}")
+    else:
+        print(f"    {len(boxes)} sources, least {min(currents):.3f}, most {max(currents):.3f}"
+              f" ({max(currents) * LOAD_SCALE:.3f} at {LOAD_SCALE} times)")
+    print(f"    sum {total:.2f} mA, the run's power gives {expected:.2f} mA")
+    if abs(total - expected) > TAP_SHARE_TOLERANCE * expected:
+        fail(f"{level} {net}: the taps carry {total:.2f} mA, but the run's {power_mw:.2f} mW at {SUPPLY} V"
+             f" is {expected:.2f} mA")
+    return currents
+
+
 # The run's note says how each net was fed. A run fed otherwise than the
 # configuration given here would get the wrong taps marked on its maps.
 def check_feed(level, report, sources):
@@ -457,6 +507,12 @@ def check_level(level, folder, config, lef, cell_lefs, maps):
             write_map(maps / f"ir_{level}_{net.lower()}.png", die,
                       [(x, y, drop * LOAD_SCALE * 1000) for x, y, drop in nodes], marks,
                       f"{net} drop {LOAD_SCALE:g}x", "{:.2f} mV", "0 mV")
+
+        if sources.get(net):
+            if "power_mw" in figures:
+                tap_currents(level, folder, net, figures["power_mw"])
+            else:
+                fail(f"{level} {net}: the run has no power figure, so the tap currents are unchecked")
 
         densities = check_density(level, folder, net, limits, kinds, via_defs, wires[net], pin_shapes[net], vias[net])
         if maps is not None and densities:
@@ -721,7 +777,20 @@ def main():
                         help="LEF of cells and macros whose supply pins carry grid current")
     parser.add_argument("--maps", type=Path, help="folder for the drop and current density maps")
     parser.add_argument("--part-only", action="store_true", help="judge the partition without the whole-chip sum")
+    parser.add_argument("--taps-only", type=Path, help="sign-off output folder whose tap currents alone are judged")
     arguments = parser.parse_args()
+
+    if arguments.taps_only:
+        report_path = arguments.taps_only / "report.json"
+        figures = json.load(open(report_path)).get("figures", {}) if report_path.is_file() else {}
+        if "power_mw" not in figures:
+            fail(f"{report_path} has no power_mw")
+        else:
+            print(f"taps ({arguments.taps_only})")
+            for net in ("VDD", "VSS"):
+                tap_currents("taps", arguments.taps_only, net, figures["power_mw"])
+        print("POWER FAIL" if failures else "POWER PASS")
+        return 1 if failures else 0
 
     if not arguments.lef.is_file():
         fail(f"technology LEF {arguments.lef} is missing")

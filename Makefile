@@ -190,10 +190,17 @@ $(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds flow/merge_gds.py
 SIGNOFF_FLAGS ?=
 FINAL_NETLISTS = $(TOP)/final.v $(PART)/final.v
 
+# whole runs of both levels, then the release bars of both (a release run can't also --record, so it has its own
+# folder; the top's release finds the partition's whole run in build/signoff/rcw_part), then the own checks.
+# The partition's release runs beside the top's whole run.
 signoff: part top
 	status=0; \
 	signoff run signoff/rcw_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcw_part || status=1; \
+	signoff run signoff/rcw_part.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release/rcw_part \
+	  > $(BUILD)/signoff/release_rcw_part.log 2>&1 & part_release=$$!; \
 	signoff run signoff/rcw_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcw_top || status=1; \
+	wait $$part_release || status=1; tail -3 $(BUILD)/signoff/release_rcw_part.log; \
+	signoff run signoff/rcw_top.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release/rcw_top || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 

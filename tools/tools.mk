@@ -1,4 +1,6 @@
-THREADS ?= 4
+# Synthesis and layout repeat exactly only at one thread count, so it is pinned: the signed-off layouts were
+# built with 8 threads, and a command-line THREADS does not change it.
+override THREADS := 8
 
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr

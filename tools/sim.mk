@@ -22,6 +22,8 @@ MBIST_BENCH = sim/mbist/rcw_bank_log.sv sim/mbist/rcw_bank_monitor.sv sim/mbist/
 
 # bank 4p + k is u_sram<k> of u_part<p>
 SIM_FAULT_BANK ?= 9
+SIM_FAULT_BANK1 ?= 6
+SIM_FAULT_BIT1 ?= 12
 
 # $(1) run name, $(2) bench top, $(3) memory model and bench files, $(4) plusargs;
 # the exit status is kept in the run folder, so that a run that must fail can be judged
@@ -61,6 +63,9 @@ sim-mbist:
 	$(call simulate,mbist_$(SIM_LEVEL),rcw_mbist_tb,$(SIM_SRAM_KIT) $(MBIST_BENCH),)
 	$(call expect_pass,mbist_$(SIM_LEVEL),MBIST PASS)
 
+# one bit held at 0 in one bank, then one bit held at 1 in another: each run must raise test_mbist_fail
 sim-mbist-fault:
-	$(call simulate,mbist_fault_$(SIM_LEVEL),rcw_mbist_tb,$(SIM_SRAM_FAULT) $(MBIST_BENCH),+sram_fault=$(SIM_FAULT_BANK))
+	$(call simulate,mbist_fault_$(SIM_LEVEL),rcw_mbist_tb,$(SIM_SRAM_FAULT) $(MBIST_BENCH),+sram_fault=$(SIM_FAULT_BANK) +sram_fault_value=0)
 	$(call expect_failure,mbist_fault_$(SIM_LEVEL),found a fault in bank $(SIM_FAULT_BANK) )
+	$(call simulate,mbist_fault1_$(SIM_LEVEL),rcw_mbist_tb,$(SIM_SRAM_FAULT) $(MBIST_BENCH),+sram_fault=$(SIM_FAULT_BANK1) +sram_fault_value=1 +sram_fault_bit=$(SIM_FAULT_BIT1))
+	$(call expect_failure,mbist_fault1_$(SIM_LEVEL),found a fault in bank $(SIM_FAULT_BANK1) )

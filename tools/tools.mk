@@ -1,5 +1,5 @@
-# Synthesis and layout repeat exactly only at one thread count, so it is pinned: the signed-off layouts were
-# built with 8 threads, and a command-line THREADS does not change it.
+# Synthesis and layout are repeated exactly at a fixed thread count, so it is pinned at the 8 threads that
+# built the signed-off layouts; a command-line THREADS does not change it.
 override THREADS := 8
 
 SYNTH_TOOL := gatesyn

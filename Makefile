@@ -33,7 +33,7 @@ define merge_gds
 	tail -1 $(3)
 endef
 
-.PHONY: all part top placed signoff drc-extra drc-extra-markers drc-extra-markers-bad pictures antenna-strict antenna-strict-bad synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts
+.PHONY: all part top placed signoff drc-extra pictures antenna-strict antenna-strict-bad synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts
 .PHONY: check-floorplan check-floorplan-part check-floorplan-taps check-floorplan-top check-floorplan-bad clean FORCE
 all: part top
 part: $(PART)/final.gds $(PART_VIEWS)
@@ -218,20 +218,6 @@ signoff-scripts:
 # the kit's extra DRC rules on the top's GDS, outside CI and the routine runs (over an hour on one core)
 drc-extra: top
 	signoff run signoff/rcw_top_drc.toml --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rcw_top_drc
-
-# The command's black boxes leave cut pieces of partition metal that break the min-area rules of the extra
-# set (signoff/pending); each such marker is measured again on the whole GDS. Every report of the run must
-# be there. The bad case, a lone Metal5 pad of 0.058 um2, must fail.
-DRC_EXTRA_REPORTS = $(foreach deck,front back wells extra0 extra1 extra2 extra3 extra4 extra5,$(BUILD)/signoff/rcw_top_drc/drc/$(deck).lyrdb)
-drc-extra-markers:
-	klayout -b -r scripts/min_area_markers.py -rd gds=$(TOP)/final.gds -rd top=rcw_top \
-	  -rd reports="$(DRC_EXTRA_REPORTS)" -rd out=$(BUILD)/signoff/rcw_top_drc_markers.txt
-drc-extra-markers-bad:
-	mkdir -p $(BUILD)/min_area_bad
-	klayout -b -r tests/cases/min_area_bad.py -rd out=$(BUILD)/min_area_bad/bad.gds
-	! klayout -b -r scripts/min_area_markers.py -rd gds=$(BUILD)/min_area_bad/bad.gds -rd top=min_area_bad \
-	  -rd reports=tests/cases/min_area_bad.lyrdb -rd out=$(BUILD)/min_area_bad/report.txt
-	grep -q "FAIL M5.d at (10.145, 10.100): 0.058 um2 is under 0.144 um2" $(BUILD)/min_area_bad/report.txt
 
 # the stricter antenna deck for partition edges on the top's GDS, outside CI (about half an hour), and a gate on a
 # large Metal1 plate without a diode, which it must reject

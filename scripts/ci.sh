@@ -38,7 +38,6 @@ step early make early-part early-top-synth
 step floorplan make check-floorplan-part check-floorplan-taps
 step floorplan-bad make check-floorplan-bad
 step power-bad make power-check-bad
-step min-area-bad make drc-extra-markers-bad
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

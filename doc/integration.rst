@@ -3,8 +3,9 @@ Integration
 
 The range-cube writer is delivered in IHP SG13G2 as the top ``rcw_top``,
 which holds four placements of the partition ``rcw_part``. Both levels are
-handed over. Runs named below (P3, T3, X3 and so on) are those of the
-table of runs.
+handed over. Runs named below (R1, H1 and so on) are those of the table
+of runs; R1 is the release run, a ``make signoff`` in a clean clone, and H1
+the ``make handoff`` that followed it.
 
 Hand-off views
 --------------
@@ -114,16 +115,16 @@ which is the 0.8 ns scaled by the delay of the clock buffers.
      - Run
    * - mean clk_core arrival at the top's registers, slow
      - 4.3 ns
-     - 4.30 ns
-     - L4
+     - 4.314 ns (after the clock tree, nominal RC)
+     - R1, top
    * - latest clk_core arrival at any flop or SRAM clock pin, slow and fast
      - 5.1 ns at most
-     - 4.834 ns, 2.008 ns
-     - X3
+     - 4.792 ns, 1.984 ns
+     - R1, flat timing
    * - skew across the hierarchy, slow and fast
      - 0.8 ns at most
-     - 0.467 ns, 0.203 ns
-     - X3
+     - 0.512 ns, 0.216 ns
+     - R1, flat timing
 
 Resets
 ------
@@ -193,10 +194,33 @@ The neighbour's later clock is added to the maximum delay of every ``fft_``
 and ``dop_`` input (4.7 ns and 5.2 ns at the slow corner) and subtracted
 from the minimum delay of every output to them (-0.8 ns). ``test_mode``,
 ``test_scan_en`` and ``test_mbist`` are held constant in each mode, as the
-Interface document gives under Test modes. The top's own sign-off (T3) met
-every mode at +0.462 ns setup and +0.071 ns hold. The flat timing of both
-levels together (X3) met setup at +0.148 ns and missed hold at the fast
-corner by 8 ps on ``fft_data[211]``.
+Interface document gives under Test modes. The top's own sign-off (R1) met
+every mode at +0.409 ns setup and +0.099 ns hold. The flat timing of both
+levels together (R1) met setup at +0.248 ns and hold at +0.072 ns. Its
+worst slacks by port class, setup at the slow corner and hold at the fast
+corner over the modes func and mbist, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Inputs, setup / hold
+     - Outputs, setup / hold
+   * - ``fft_``
+     - +0.260 / +0.165
+     - +0.962 / +0.915
+   * - ``dop_``
+     - +0.248 / +0.183
+     - +0.473 / +0.516
+   * - ``cfg_``
+     - +13.132 / +0.243
+     - +16.791 / +0.560
+   * - ``test_``
+     - +22.070 / +0.389
+     - +20.524 / +0.869
+   * - partition pins
+     - +0.912 / +0.153 (into)
+     - +0.699 / +0.163 (out of)
 
 Supply
 ------
@@ -226,30 +250,64 @@ The buses are 30 µm wide and 5 µm apart in the top's grid settings. On both
 edges the VDD bus lies outside the VSS bus, so a strap to a VSS tap must
 pass the VDD bus.
 
-The table gives the power of the workload for the whole block in the T3
-sign-off run, at the typical corner, and that power at 1.2 V as the
-current per rail. The split between the taps is solved by the drop
-analysis of T3, with each tap as an ideal source, and is not recorded per
-tap.
+The power of the workload for the whole block is 82.85 mW at the typical
+corner (the top's sign-off run R1), 69.04 mA per rail at 1.2 V. The split
+between the taps comes from the top's drop analysis in the same run, with
+each tap as an ideal source: the current of a tap is the sum over the
+segments and vias that leave its 30 x 30 µm box on TopMetal2, and the taps
+of each rail add up to the rail's current within 0.02 mA (``make
+power-check``, which fails when they differ by more than 1%).
 
 .. list-table::
    :header-rows: 1
 
-   * - Load
-     - Power
-     - Current per rail
-   * - workload
-     - 82.7 mW
-     - 68.9 mA
-   * - 1.25 times the workload
-     - 103.3 mW
-     - 86.1 mA
+   * - Tap (x, y of VDD; VSS at the same x)
+     - VDD, workload
+     - VSS, workload
+     - VDD, 1.25 times
+     - VSS, 1.25 times
+   * - north, x 734.9
+     - 12.66 mA
+     - 12.74 mA
+     - 15.83 mA
+     - 15.93 mA
+   * - north, x 2161.5
+     - 10.89 mA
+     - 10.70 mA
+     - 13.61 mA
+     - 13.37 mA
+   * - north, x 3588.1
+     - 12.19 mA
+     - 12.20 mA
+     - 15.24 mA
+     - 15.26 mA
+   * - south, x 1080.8
+     - 16.83 mA
+     - 17.14 mA
+     - 21.04 mA
+     - 21.42 mA
+   * - south, x 3242.3
+     - 16.47 mA
+     - 16.26 mA
+     - 20.59 mA
+     - 20.33 mA
+   * - all five
+     - 69.05 mA
+     - 69.04 mA
+     - 86.31 mA
+     - 86.30 mA
 
-At 1.25 times the workload, the drops of the top (T3) and of the partition
-fed at its TopVia1 landings (I1) add up to 4.157 mV (0.35%) on VDD and 3.388 mV
-(0.28%) on VSS, and the worst current density is 30.1% of the LEF limit,
-on a partition's Metal5 pin as the top's analysis sees it (T3). The pad
-ring and the package are outside these figures.
+Each half of the die draws about the same current (35.7 mA through the
+north taps and 33.3 mA through the south ones on VDD), so each of the two
+south taps carries more than each of the three north ones.
+
+At 1.25 times the workload, the drops of the top and of the partition fed
+at its TopVia1 landings add up to 4.022 mV (0.335%) on VDD and 3.466 mV
+(0.289%) on VSS, or 3.476 mV with the eastern column's landings (E1),
+against 2% of the supply, and the worst current density is 30.1% of the LEF
+limit, on a partition's Metal5 pin as the top's analysis sees it (``make
+power-check`` on R1). The pad ring and the package are outside these
+figures.
 
 Scan
 ----
@@ -284,7 +342,7 @@ partitions' chains pass through the spine without registers.
      - 81
 
 A load of the longest chain takes 315 cycles (12.6 µs). The shift
-simulation of the final netlists (S3) measured every chain at its traced
+simulation of the final netlists (R1) measured every chain at its traced
 length. It ran without timing, and hold on the scan paths rests on the
 static timing of the shift mode. No capture cycle was simulated, and
 capture (``test_mode`` high, ``test_scan_en`` low) is not a timed mode.
@@ -297,12 +355,13 @@ the functional period. ``test_mbist`` is set high while ``rst_core_n`` is
 low and kept steady until the test ends, with ``test_mode`` and
 ``test_scan_en`` low, and the test starts when the core leaves reset.
 ``test_mbist_done`` rises 10,266 ``clk_core`` cycles after the release
-(S3), and ``test_mbist_fail`` rises with it where any bank failed. Both
+(R1), and ``test_mbist_fail`` rises with it where any bank failed. Both
 hold until the next core reset, which with ``test_mbist`` low returns the
 block to functional mode. A fail bit per bank is read from the ``MBIST``
 register (bit 4p + k for bank k of partition p). The simulation of the
-final netlists passed, and with one bit of bank 9 held stuck it reported
-bank 9 alone.
+final netlists passed (R1). With bit 37 of word 517 of bank 9 held at 0 it
+reported bank 9 alone, and with bit 12 of the same word of bank 6 held at 1
+it reported bank 6 alone.
 
 In MBIST mode ``fft_ready``, ``dop_req_ready`` and ``dop_valid`` stay low.
 Register reads work, and writes to ``STAGE`` and ``COMMIT`` are ignored.
@@ -342,21 +401,30 @@ another value needs a new synthesis, layout and sign-off of the top.
 Open items at release
 ---------------------
 
-The design is not signed off, although the sign-off command passes at both
-levels (P3, T3). These items are open:
+Both levels give SIGNOFF PASS and pass ``--release`` (R1), the kit's extra
+DRC rules pass at the top (D1), and ``signoff/pending`` is empty. What no
+check fails on, but the chip team should know:
 
-* Flat timing across the hierarchy misses fast-corner hold by 8 ps on
-  ``fft_data[211]`` (X3). The top's constraints now give the flow 0.1 ns
-  more hold margin on the data buses, and no new run of the top is
-  recorded.
-* The top's DRC of T3 left out the kit's extra rules, and no run of them
-  or of the stricter antenna deck for partition edges is recorded.
-* No run of ``make handoff`` is recorded, so the top's abstract and models
-  and their check against the layout are unproven.
-* Surviving mutants of the partition's configuration are listed in the
-  Testbench document, section Known survivors.
-* The top has 17,573 cells (T3) against its estimate of 14,000.
-* The partition's drop was analysed with the landings of the western
-  column as sources. The eastern column's were not run.
-* Flat timing did not run the typical corner, and its corner RC is scaled
-  from the nominal extraction.
+* No metal fill is drawn, and the kit's density rules were not run at
+  either level. The pad ring and the package are outside every drop figure.
+* The partition's timing models are written with its nominal extraction at
+  every corner, so the top's own sign-off sees the partitions' arcs with
+  nominal wire RC at the slow and fast corners. Flat timing, which reads the
+  partitions' netlists and their SPEF scaled to each corner, covers the
+  hierarchy at +0.248 ns setup and +0.072 ns hold (R1). It scales only the
+  capacitance of the nominal extraction, by 1.12 and 0.88, and did not run
+  the typical corner.
+* The partition's sign-off run feeds its drop analysis at the TopVia1
+  landings of the western column (``u_part0``, ``u_part2``). The eastern
+  column's, 36.48 µm west of them in the partition, ran once outside the
+  repository (E1) and gave 0.498 mV and 0.560 mV at 1.25 times, against the
+  western 0.516 mV and 0.550 mV.
+* The scan shift was simulated without timing, and no capture cycle or
+  ATPG pattern was run; hold on the scan paths rests on the static timing
+  of the shift mode.
+* Mutants that no legal stimulus reaches survive, with the argument for
+  each, in the Testbench document, section Known survivors.
+* The placed cell counts (21,379 a partition, 31,837 at the top, 117,353
+  over all levels) are well above the estimates, which the synthesized
+  counts meet (81,513 against 82,000); the top's hold repair on the scan
+  paths accounts for about 5,000 of its cells.

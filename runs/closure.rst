@@ -119,3 +119,83 @@ Fast-corner hold by class in T4d's flat timing, functional mode (ns):
    * - worst of all
      - -0.008
      - +0.072 (scan path in ``u_rsp_buffer``)
+
+Antennas at the partition edges (A0, A1)
+----------------------------------------
+
+The kit's antenna deck counts a diode that shares a net with a gate, but at
+the top a gate behind a partition input, or the driver behind a partition
+output, is joined to the top's wire only through the partition's higher
+metal, so a diode beside it may not yet be connected when a lower layer is
+etched. ``make antenna-strict`` (``scripts/antenna_strict.sh``) runs the
+kit's deck on the top's GDS in a stricter form. The deck joins the layers
+one by one from Metal1 up and takes each layer's cumulative ratio on the
+nets as joined so far. The kit's form lets a whole net count as protected
+when any diffusion of over 0.16 µm2 (a diode or a driver's drain) lies on
+it, and then holds it to the looser bar for protected nets. The stricter
+form counts a layer's area as zero only where the net, as joined up to that
+layer, already reaches such a diffusion, and holds every net to the bar for
+nets without a diode. A gate behind a partition pin is then judged
+unprotected on every layer below the one that joins it to its driver or
+diode. A cumulative ratio over 200 fails; one up to 220 would stand and be
+listed. Its bad case, a gate under a 10,000 µm2 Metal1 plate
+(``make antenna-strict-bad``), fails with ratios of 19,231 on every layer.
+
+The top's flow puts an antenna diode beside each partition input and each
+gate that a partition drives (1,525 ``sg13g2_antennanp`` cells at the top),
+then lets the router repair what remains. The two runs below measured what
+that changes on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Markers over 200
+     - Up to 220, standing
+     - Time
+   * - A0
+     - the top's flow without the diodes beside the partitions (a trial copy
+       of the repository with ``flow/rcw_top/antennas.tcl`` emptied)
+     - 0
+     - 0
+     - 1,462 s
+   * - A1
+     - the final top GDS, whose DEF is that of R1
+     - 0
+     - 0
+     - 1,625 s
+
+Both pass, so the wire that a gate behind a partition edge carries before
+it reaches its driver or diode stays under the bar even without the diodes
+beside the partitions; the diodes stay. No net stands between 200 and 220.
+
+Extra DRC rules at the top (D1)
+-------------------------------
+
+The top's whole and release runs leave out the kit's extra rules, as a
+release of over 10,000 cells does. D1 ran them once, ``make drc-extra``
+(``signoff/rcw_top_drc.toml``, ``--only drc`` with its own output folder,
+``-j 4``, ``patience = 4``), on the final top GDS, whose DEF is byte for byte that of the
+release run R1. It passed::
+
+  PASS  drc          3 of 3 items passed, 3899 s
+        note: black boxes, not checked inside: rcw_part (passed in .../signoff/rcw_part/report.json)
+        note: density was not checked
+  deck: ran 862 KLayout rules
+
+The partition was a black box, as in the whole runs, and its own run, with
+the same 862 rules, passed. The decks' marker files hold 11 markers of the
+min-area rules M3.d and M5.d, all inside the partitions' outlines, which
+the command does not count; nothing else was marked.
+
+An earlier attempt, on an earlier layout of the T4 series, had its first
+extra part killed for memory after 9,951 s. The partition's report was
+being rewritten by another run at that time, so the command found no
+passing partition run and checked the whole die flat, the SRAM macros'
+insides included. It listed 16,384 (capped) ``metal1_pin_Offgrid``
+markers, which lie in Metal1 pin boxes of the kit's ``RM_IHPSG13_1P_BLDRV``
+cell inside the macros (1,024 a macro, 1 nm off the 5 nm grid), a layout
+that the project does not draw and the command treats as a black box. The
+extra rules now need the partition's whole run in ``build/signoff/rcw_part``
+first, and no other run writing there.

@@ -228,17 +228,57 @@ marked. The current density maps show the worst segment or via in each bin,
 over all layers. In the partition Metal1 leads, and at the top the Metal5
 pins of the partitions below the two south taps.
 
+Runs E1 and R1
+~~~~~~~~~~~~~~
+
+E1 fed the partition at the landings of the eastern column instead:
+``scripts/partition_sources.py --instance u_part1`` wrote the 588 points of
+each rail as ``u_part1`` and ``u_part3`` see them, and the ``grid``,
+``power`` and ``ir`` checks ran on the final partition layout (the DEF of
+R1) with a copy of ``signoff/rcw_part.toml`` that includes that file instead
+of the committed one. Both were kept outside the repository. The power
+check on it (``make power-check-part`` with ``POWER_RUNS``,
+``POWER_PART_CONFIG`` and ``POWER_MAPS`` pointing there) passed. At 1.25
+times the workload, against the western column of R1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Western landings (R1)
+     - Eastern landings (E1)
+   * - VDD drop
+     - 0.516 mV
+     - 0.498 mV
+   * - VSS drop
+     - 0.550 mV
+     - 0.560 mV
+   * - Metal5, VDD and VSS
+     - 1.47%, 1.85%
+     - 1.89%, 1.41%
+   * - current per landing, most
+     - 0.211 mA (VDD)
+     - 0.213 mA (VDD)
+
+The whole chip at 1.25 times, with the top of R1 and the worse column of
+each rail: VDD 3.506 + 0.516 = 4.022 mV (0.335%), VSS 2.916 + 0.560 =
+3.476 mV (0.290%), against 2.0%.
+
+In R1 the power check also gives the current of each of the top's taps,
+the sum over the segments and vias that leave the tap's box on TopMetal2,
+and fails when a rail's taps do not add up to the run's power over the
+supply within 1%. A case whose two taps carry 6 mA of a rail's 10 mA
+(``make power-check-bad``, also in CI) fails as it must::
+
+  FAIL taps VDD: the taps carry 6.00 mA, but the run's 12.00 mW at 1.2 V is 10.00 mA
+
+The taps' currents of R1 are in the Integration document, section Supply.
+
 Not checked
 -----------
 
-- The eastern column's landings (``u_part1``, ``u_part3``) have not been
-  run as sources. Their pattern is the western one moved 36.48 µm west. A
-  run with them on the P3 layout was tried 17 times over 70 minutes and
-  ended each time in the power check, whose workload bench did not build
-  (``rcw_bank_fault_pkg`` not found).
-- I1 is on the P3 layout. The partition and the top have been rebuilt
-  since, and their next sign-off runs take the sources from the included
-  file.
+- E1 ran on a configuration outside the repository; the committed
+  configuration feeds the western column's landings.
 - The top's analysis draws each partition's load at one node on each of its
   Metal5 pins, on the partition's centre line (x = 3229.92 µm for
   ``u_part3``), so the top's Metal5 figures (30.1% and 21.7%) are that

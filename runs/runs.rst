@@ -162,3 +162,143 @@ runs are in the files named in the last column.
      - 
      - 
      - scan_shift.rst, power_check.rst; all pass but flat timing
+   * - I1
+     - partition
+     - grid, power and ir checks on P3, fed at the top's TopVia1 landings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 0.516 mV VDD, 0.550 mV VSS at 1.25 times
+     - power_check.rst
+   * - E1
+     - partition
+     - grid, power and ir checks on the final layout, fed at the eastern column's landings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 0.498 mV VDD, 0.560 mV VSS at 1.25 times
+     - power_check.rst
+   * - T4a
+     - top
+     - flow trial: every input 0.15 ns more hold margin, general 0.15 ns
+     - -0.223 (flat, fft in)
+     - 
+     - +0.072 (flat)
+     - 
+     - 
+     - 
+     - closure.rst
+   * - T4b
+     - top
+     - flow trial: every input 0.1 ns more
+     - -0.232 (flat, fft_sof)
+     - 
+     - +0.053 (flat)
+     - 
+     - 
+     - 
+     - closure.rst
+   * - T4c
+     - top
+     - flow trial: fft_data and dop_req_bin 0.1 ns more
+     - +0.088 (command), +0.099 (flat)
+     - 
+     - +0.037 (command), +0.038 (flat)
+     - 
+     - 
+     - 
+     - closure.rst
+   * - T4d
+     - top
+     - flow trial: as T4c with general margins 0.25 ns setup, 0.15 ns hold; whole run with --record
+     - +0.409 (command), +0.248 (flat)
+     - 0
+     - +0.099 (command), +0.072 (flat)
+     - 
+     - 0
+     - die 14.36 mm2, cells 0.798 mm2
+     - closure.rst; SIGNOFF PASS
+   * - P4
+     - partition
+     - flow trial: hold margin 0.15 ns
+     - 
+     - 
+     - +0.062
+     - 
+     - 
+     - 
+     - closure.rst; not kept
+   * - A0
+     - top
+     - strict antenna deck on a trial copy of the flow without the diodes beside the partitions
+     - 
+     - 
+     - 
+     - 
+     - 0 over 200, 0 up to 220
+     - 
+     - closure.rst
+   * - A1
+     - top
+     - strict antenna deck on the final GDS (same DEF as R1)
+     - 
+     - 
+     - 
+     - 
+     - 0 over 200, 0 up to 220
+     - 
+     - closure.rst
+   * - D1
+     - top
+     - drc check with the kit's extra rules on the final GDS (same DEF as R1)
+     - 
+     - 
+     - 
+     - 
+     - 0 counted (862 rules, 3,899 s)
+     - 
+     - closure.rst; drc PASS
+   * - R1
+     - partition
+     - release run: whole run with --record in a clean clone, then --release
+     - +1.186
+     - 0
+     - +0.088
+     - 
+     - 0
+     - 52.6%, cells 0.478 mm2
+     - closure.rst
+   * - R1
+     - top
+     - release run: whole run with --record in a clean clone, then --release
+     - +0.409
+     - 0
+     - +0.099
+     - 
+     - 0
+     - die 14.36 mm2, cells 0.798 mm2
+     - closure.rst
+   * - R1
+     - both
+     - own checks of the release run: flat timing, power check, scan shift, four-state and MBIST on the final netlists
+     - +0.248 (flat)
+     - 0
+     - +0.072 (flat)
+     - 
+     - 
+     - insertion 4.792, skew 0.512
+     - closure.rst, flat_timing.rst, scan_shift.rst, power_check.rst
+   * - H1
+     - both
+     - make handoff in the same clean clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views of both levels, Liberty check
+     - closure.rst

@@ -424,7 +424,9 @@ check fails on, but the chip team should know:
   of the shift mode.
 * Mutants that no legal stimulus reaches survive, with the argument for
   each, in the Testbench document, section Known survivors.
-* The placed cell counts (21,379 a partition, 31,837 at the top, 117,353
-  over all levels) are well above the estimates, which the synthesized
-  counts meet (81,513 against 82,000); the top's hold repair on the scan
-  paths accounts for about 5,000 of its cells.
+* The placed cell counts (21,382 a partition, 33,362 at the top, 118,890
+  over all levels, by the sign-off command's count) are well above the
+  estimates, which the synthesized counts meet (81,509 against 82,000).
+  At the top, the hold repair's 6,015 cells, the setup and fan-out
+  repair's 5,561 buffers and 1,525 antenna diodes account for most of the
+  difference.

@@ -74,7 +74,7 @@ class and of the partition pins, so the same pattern shows wherever it lies.
      - +0.088 / +0.037
    * - T4d
      - as T4c, general margins 0.25 ns setup, 0.15 ns hold
-     - +0.287
+     - +0.287 (+0.248 with the final script, R1)
      - +0.072
      - +0.409 / +0.099
 
@@ -142,8 +142,8 @@ listed. Its bad case, a gate under a 10,000 µm2 Metal1 plate
 (``make antenna-strict-bad``), fails with ratios of 19,231 on every layer.
 
 The top's flow puts an antenna diode beside each partition input and each
-gate that a partition drives (1,525 ``sg13g2_antennanp`` cells at the top),
-then lets the router repair what remains. The two runs below measured what
+gate that a partition drives (1,453 ``sg13g2_antennanp`` cells), then lets
+the router repair what remains (72 more). The two runs below measured what
 that changes on the final layout:
 
 .. list-table::
@@ -199,3 +199,103 @@ cell inside the macros (1,024 a macro, 1 nm off the 5 nm grid), a layout
 that the project does not draw and the command treats as a black box. The
 extra rules now need the partition's whole run in ``build/signoff/rcw_part``
 first, and no other run writing there.
+
+Release run (R1)
+----------------
+
+R1 is the release run: a clean clone of commit ``4577399`` into an empty
+folder, then ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` and
+``make handoff``, from 16:27 to 17:35 UTC for the first. The clone rebuilt
+both levels from synthesis, with the thread count pinned at 8, and its
+final DEFs and netlists are byte for byte those of T4d and P3 on which D1,
+A1 and E1 ran (their GDS files differ only in the date records of the
+stream). ``runs/signoff.csv`` came back unchanged from the ``--record``
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup, hold (ns)
+     - Time of the longest check
+   * - partition, whole, ``--record``
+     - SIGNOFF PASS, 29 passed; N/A frozen, rebuilt, levels, faults, record
+     - +1.186, +0.088
+     - drc, 1,201 s
+   * - top, whole, ``--record``
+     - SIGNOFF PASS, 30 passed; N/A frozen, rebuilt, faults, record
+     - +0.409, +0.099
+     - mutants, 1,362 s
+   * - partition, ``--release``
+     - SIGNOFF PASS, 30 passed; N/A frozen, rebuilt, levels, faults
+     - +1.186, +0.088
+     - mutants, 598 s
+   * - top, ``--release``
+     - SIGNOFF PASS, 31 passed; N/A frozen, rebuilt, faults
+     - +0.409, +0.099
+     - mutants, 1,129 s
+   * - own checks
+     - flat timing, scan shift, power check, four-state and MBIST (a bit
+       held at 0 and one at 1) on the final netlists: all pass
+     - flat +0.248, +0.072
+     - 
+
+The check lines and verdicts are in ``runs/release_r1.txt``. At the top,
+``levels`` found the partition's whole run of the same clone on the same
+GDS and RTL. The goals passed at both levels: the rates and latency of the
+bench workload, and the die areas, 14,361,286 µm2 at the top (at most
+14,370,000) and 2,969,670 µm2 for the partition (at most 2,970,000).
+
+The Liberty check of R1's hand-off (T5, T6)
+-------------------------------------------
+
+``make handoff`` after R1 failed its Liberty check: on 11 inputs the top's
+model and its layout disagreed by more than the 0.050 ns bound, by up to
+0.078 ns (``dop_req_bin[3]``, shift, slow, setup; +0.068 ns for hold at
+the slow corner). All 11 are inputs on the east edge (``dop_req_bin[0]``
+to ``[5]``, ``dop_req_release`` and four ``test_scan_in`` bits), whose nets
+ran about 1.1 mm along the channel between the eastern partitions to their
+first cell, a buffer that the timing-driven global placement had put near
+the spine, with 0.20 to 0.27 pF of wire. The model lumps that wire into the
+pin's capacitance, which the driving cell outside sees whole, while the
+layout's timing sees it as a resistive line. The earlier pass, 0.038 ns, was
+on the views of an older layout.
+
+The fix is in the top's flow (``flow/rcw_top/ports.tcl``, sourced by the
+placement stage after ``buffer_ports``): the buffer that an input port
+drives alone, whichever step inserted it, moves to the core edge at its
+port, and the port's net is marked so that no later repair buffers it or
+removes that buffer. 668 buffers moved. The rebuilt top (T5) passed the
+Liberty check at 0.012 ns and flat timing, but the command's electrical
+check found ``u_part0/rsp_data[35]`` at 311 fF at the slow corner against
+its limit of 300 fF: the slow extraction is 1.12 times the nominal, 278 fF,
+which the router-stage repair, holding 20% back, had let pass. T6 holds 30%
+back at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Command's timing, setup / hold
+     - Electrical
+     - Flat setup / hold
+     - Liberty check (scaled nominal SPEF)
+   * - T4d (R1)
+     - +0.409 / +0.099
+     - clean
+     - +0.248 / +0.072
+     - 0.078 ns with the command's extraction, FAIL
+   * - T5
+     - +0.349 / +0.098
+     - 311 fF on one partition output, FAIL
+     - +0.116 / +0.053
+     - 0.012 ns
+   * - T6
+     - +0.425 / +0.102
+     - clean
+     - +0.222 / +0.056
+     - 0.012 ns
+
+The partition did not change: its DEF and its views are byte for byte
+P3's. T6 went into the second release run, R2.

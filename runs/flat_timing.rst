@@ -215,3 +215,61 @@ the top's input ports in the flow, and a new whole run of the top.
      - -0.008
      - 2.008
      - 0.203
+
+Release run R1
+--------------
+
+The check ran in the release run R1 (``make signoff`` in a clean clone of
+commit ``4577399``), on the layouts whose DEFs are those of T4d and P3, with
+the script as committed there: it takes the port delays from the top's own
+registers that face each port class and prints the worst slack of every
+class. It passed in every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Into setup / hold
+     - Out setup / hold
+     - Insertion
+     - Skew
+   * - func, mbist, slow
+     - +0.248
+     - +0.232
+     - 0.912 / 0.630
+     - 0.699 / 0.514
+     - 4.792
+     - 0.512
+   * - func, mbist, fast
+     - +3.129
+     - +0.072
+     - 3.906 / 0.153
+     - 3.826 / 0.163
+     - 1.984
+     - 0.216
+   * - shift, slow
+     - +1.501
+     - +0.232
+     - 4.304 / 0.630
+     - 18.874 / 0.514
+     - 4.792
+     - 0.512
+   * - shift, fast
+     - +6.835
+     - +0.072
+     - 7.649 / 0.153
+     - 22.001 / 0.163
+     - 1.984
+     - 0.216
+
+Worst slack by port class in func, setup at the slow corner and hold at
+the fast one (ns): ``fft_`` inputs +0.260 / +0.165, outputs +0.962 /
++0.915; ``dop_`` inputs +0.248 / +0.183, outputs +0.473 / +0.516; ``cfg_``
+inputs +13.132 / +0.243, outputs +16.791 / +0.560; ``test_`` inputs
++22.070 / +0.389, outputs +20.524 / +0.869. The worst fast hold, +0.072 ns,
+is a scan path in ``u_rsp_buffer``. The T4d row of the closure record gave
++0.287 ns setup from an earlier version of the script, whose reference
+arrival for the port delays was not yet narrowed to the top's own
+registers.

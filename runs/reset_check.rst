@@ -31,3 +31,10 @@ the synthesized and placed netlists, which were made from the same RTL.
 The MBIST simulation passed on the RTL and on both netlists, 10,266 cycles
 from reset to ``test_mbist_done``, and reported bank 9 alone when one bit of
 that bank was held stuck.
+
+In the release run R1 (a clean clone of commit ``4577399``) the four-state
+check and the MBIST run passed on the final netlists of both levels,
+10,266 cycles to ``test_mbist_done``, and both fault runs raised
+``test_mbist_fail``: bit 37 of word 517 of bank 9 held at 0 (MBIST
+register 0x00030200) and bit 12 of the same word of bank 6 held at 1
+(0x00030040), each reporting its bank alone.

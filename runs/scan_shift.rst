@@ -58,6 +58,11 @@ No chain comes near the limit of 500 flops, and no chain inverts its data.
   SCAN PASS: 16 chains of 314 to 315 flops shift exactly
   SCAN PASS: 96 chains of 81 to 315 flops shift exactly
 
+In the release run R1 (``make signoff`` in a clean clone of commit
+``4577399``, ``make sim-scan`` on the final netlists of that clone, which
+equal those of T4d and P3) both levels passed again with the same chain
+lengths.
+
 Bad inputs
 ----------
 

@@ -163,7 +163,7 @@ $(TOP)/stitch.sum: $(TOP)/5_global.odb flow/stitch.tcl flow/rcw_top/settings.tcl
 $(TOP)/5_stitch.odb: $(TOP)/stitch.sum
 	$(call layout,flow/stitch.tcl,$(TOP)/logs/5_stitch.log,$(TOP_STEP))
 
-$(TOP)/place.sum: $(TOP)/5_stitch.odb constraints/rcw_top.sdc flow/place.tcl flow/rcw_top/settings.tcl flow/rcw_top/ports.tcl $(KIT_TCL) FORCE
+$(TOP)/place.sum: $(TOP)/5_stitch.odb constraints/rcw_top.sdc flow/place.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(TOP)/6_place.odb: $(TOP)/place.sum
 	$(call layout,flow/place.tcl,$(TOP)/logs/6_place.log,$(TOP_STEP))

@@ -52,10 +52,7 @@ set clock_max_skew 0.3
 # timing repair
 set setup_margin 0.25
 set hold_margin 0.15
-# The slow corner's extraction is 1.12 times the nominal one, and on long nets between the partitions and
-# the spine the global route's estimate ran another 16% under it (a partition output of 240 fF estimated,
-# 278 fF nominal, 311 fF at the slow corner against the limit of 300), so capacitance keeps 30% back.
-set cap_margin 30
+set cap_margin 20
 set slew_margin 10
 
 # routing

@@ -102,9 +102,13 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))
 
 handoff-views: part top $(TOP_VIEWS) $(CORNER_SPEFS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final_logic.v) $(SDC_CHECKS)
 
-handoff: handoff-views $(LIBERTY_CHECK)/verdict
-	rm -rf $(HANDOFF)
-	python3 scripts/handoff_manifest.py --out $(HANDOFF) --repo . $(HANDOFF_FILES)
+# The folder and its manifest are written even when the Liberty check fails, with the check's table among the
+# files, and the target then fails.
+handoff: handoff-views
+	status=0; $(MAKE) liberty-check || status=1; \
+	rm -rf $(HANDOFF); \
+	python3 scripts/handoff_manifest.py --out $(HANDOFF) --repo . $(HANDOFF_FILES) || status=1; \
+	exit $$status
 
 # each check must reject its bad input: an empty view, an SDC that calls the sign-off helper, the shift SDC
 # against the slack of the func mode, and the fast model against the slow layout

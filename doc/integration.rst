@@ -5,7 +5,7 @@ The range-cube writer is delivered in IHP SG13G2 as the top ``rcw_top``,
 which holds four placements of the partition ``rcw_part``. Both levels are
 handed over. Runs named below (R1, H1 and so on) are those of the table
 of runs; R1 is the release run, a ``make signoff`` in a clean clone, and H1
-the ``make handoff`` that followed it.
+the ``make handoff`` that followed it, repeated as H1b.
 
 Hand-off views
 --------------
@@ -45,6 +45,17 @@ cell at all, and are timed with its nominal extraction at every corner. In
 every mode and corner, each port's worst setup and hold slack on the top's
 models must agree with its netlist within 0.050 ns, the hold uncertainty
 (``rcw_top_liberty_check.txt``).
+
+On the released layout this check fails on 11 inputs of the east edge:
+``dop_req_bin[0]`` to ``[5]``, ``dop_req_release`` and ``test_scan_in``
+bits 48, 51, 59 and 63, by up to 0.078 ns (H1). Their nets run about
+1.1 mm from the port to the first cell, and the model lumps that wire's
+0.20 to 0.27 pF into the pin's capacitance, which the driving cell then
+sees whole. The model is therefore pessimistic for setup on those inputs,
+and optimistic for hold by up to 0.068 ns at the slow corner and 0.031 ns
+at the fast corner. Time these inputs from the top's netlist and SPEF, or
+add that much to their hold margin when the models are used. Every other
+port agrees within the bound.
 
 The SPEF of a corner is the sign-off command's extraction where that run
 read the same DEF, and otherwise the flow's nominal SPEF with every
@@ -401,9 +412,11 @@ another value needs a new synthesis, layout and sign-off of the top.
 Open items at release
 ---------------------
 
-Both levels give SIGNOFF PASS and pass ``--release`` (R1), the kit's extra
-DRC rules pass at the top (D1), and ``signoff/pending`` is empty. What no
-check fails on, but the chip team should know:
+Both levels give SIGNOFF PASS and pass ``--release`` (R1), and the kit's
+extra DRC rules pass at the top (D1). The design is not signed off: the
+Liberty check of the hand-off fails, as described under Hand-off views,
+and stands in ``signoff/pending``. What no check fails on, but the chip team
+should know:
 
 * No metal fill is drawn, and the kit's density rules were not run at
   either level. The pad ring and the package are outside every drop figure.

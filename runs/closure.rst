@@ -296,6 +296,25 @@ back at the top.
      - clean
      - +0.222 / +0.056
      - 0.012 ns
+   * - T7
+     - +0.063 / +0.107
+     - clean
+     - -0.169 (``fft_`` in) / +0.072
+     - not run
 
-The partition did not change: its DEF and its views are byte for byte
-P3's. T6 went into the second release run, R2.
+T6 went into a second release run, which was stopped, because the strict
+antenna deck (``make antenna-strict``, 1,754 s) failed on T6's GDS: two
+input nets on the north edge, ``cfg_wdata`` bits, now ran from the port
+over the supply buses to a buffer at the core edge with no diffusion on
+the net below TopMetal2, at cumulative ratios of 295.7 and 316.9 against
+the bar of 200. T7 added an antenna diode beside each moved buffer (668),
+which cleared that by construction, but the diodes moved the port logic
+along the edges, and flat timing failed setup by 0.169 ns on ``fft_``
+inputs and 0.107 ns on ``dop_`` outputs, with the command's setup at
++0.063 ns. No time was left for a fourth layout and its release run, so
+the flow change was reverted and the release keeps T4d, whose layouts R1
+signed off, with the Liberty check open in ``signoff/pending``. The three
+trials are listed there.
+
+The partition did not change in any of them: its DEF and its views are
+byte for byte P3's.

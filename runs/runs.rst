@@ -300,5 +300,65 @@ runs are in the files named in the last column.
      - 
      - 
      - 
-     - views of both levels, Liberty check
+     - views of both levels; Liberty check 0.078 ns over the bound of 0.050, FAIL
+     - closure.rst, release_r1_liberty.txt
+   * - T5
+     - top
+     - flow trial: input ports' buffers at the ports
+     - +0.349 (command), +0.116 (flat)
+     - 0
+     - +0.098 (command), +0.053 (flat)
+     - 
+     - 
+     - Liberty check 0.012 ns; one partition output 311 fF at the slow corner, FAIL
+     - closure.rst
+   * - T6
+     - top
+     - flow trial: as T5, capacitance margin 30%
+     - +0.425 (command), +0.222 (flat)
+     - 0
+     - +0.102 (command), +0.056 (flat)
+     - 
+     - 
+     - Liberty check 0.012 ns
+     - closure.rst
+   * - A2
+     - top
+     - strict antenna deck on T6's GDS
+     - 
+     - 
+     - 
+     - 
+     - 4 gate markers on 2 nets, ratios 295.7 and 316.9, FAIL
+     - 
+     - closure.rst
+   * - T7
+     - top
+     - flow trial: as T6, a diode beside each moved buffer
+     - +0.063 (command), -0.169 (flat)
+     - -0.530 (flat)
+     - +0.107 (command), +0.072 (flat)
+     - 
+     - 
+     - reverted
+     - closure.rst
+   * - H1b
+     - both
+     - make handoff on the T4d and P3 layouts in the working tree, after the revert
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see closure.rst
+     - closure.rst
+   * - R1b
+     - both
+     - signoff run --release at both levels on the T4d and P3 layouts, with the Liberty row in pending
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see closure.rst
      - closure.rst

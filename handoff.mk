@@ -102,8 +102,8 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))
 
 handoff-views: part top $(TOP_VIEWS) $(CORNER_SPEFS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final_logic.v) $(SDC_CHECKS)
 
-# The folder and its manifest are written even when the Liberty check fails, with the check's table among the
-# files, and the target then fails.
+# The manifest is checked even when the Liberty check fails, so that every other view is judged; it refuses a
+# check table without a pass, so no folder is written then, and the target fails.
 handoff: handoff-views
 	status=0; $(MAKE) liberty-check || status=1; \
 	rm -rf $(HANDOFF); \

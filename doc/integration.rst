@@ -55,7 +55,12 @@ sees whole. The model is therefore pessimistic for setup on those inputs,
 and optimistic for hold by up to 0.068 ns at the slow corner and 0.031 ns
 at the fast corner. Time these inputs from the top's netlist and SPEF, or
 add that much to their hold margin when the models are used. Every other
-port agrees within the bound.
+port agrees within the bound. Since the manifest refuses the failing
+check's table, ``make handoff`` writes no ``build/handoff`` folder while
+this stands; the views it built, and judged, lie in ``build/rcw_part`` and
+``build/rcw_top`` under the names of the table's right-hand files
+(``final.gds``, ``rcw_top.lef``, ``rcw_top_slow.lib``, ``final_slow.spef``,
+``sdc/func_slow.sdc`` and so on).
 
 The SPEF of a corner is the sign-off command's extraction where that run
 read the same DEF, and otherwise the flow's nominal SPEF with every

@@ -318,3 +318,15 @@ trials are listed there.
 
 The partition did not change in any of them: its DEF and its views are
 byte for byte P3's.
+
+After the revert (H1b, R1b)
+---------------------------
+
+With the flow back at R1's, the working tree rebuilt the T4d and P3 DEFs
+byte for byte. H1b ran ``make handoff`` there with the target that judges
+every view: 38 of the 39 files passed the manifest's checks, and the
+Liberty check failed as in H1, at 0.078 ns on the same 11 inputs. R1b ran
+``signoff run --release`` at both levels on those layouts with the Liberty
+row in ``signoff/pending``; both passed (SIGNOFF PASS, 30 and 31 checks;
+``runs/release_r1.txt``), so the command's release bars do not cover the
+open row, and the design is still not signed off.

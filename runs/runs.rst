@@ -350,15 +350,15 @@ runs are in the files named in the last column.
      - 
      - 
      - 
-     - see closure.rst
+     - 38 of 39 files pass; Liberty check 0.078 ns, FAIL
      - closure.rst
    * - R1b
      - both
      - signoff run --release at both levels on the T4d and P3 layouts, with the Liberty row in pending
+     - +1.186, +0.409
+     - 0
+     - +0.088, +0.099
      - 
-     - 
-     - 
-     - 
-     - 
-     - see closure.rst
+     - 0
+     - SIGNOFF PASS at both levels
      - closure.rst

@@ -330,3 +330,18 @@ Liberty check failed as in H1, at 0.078 ns on the same 11 inputs. R1b ran
 row in ``signoff/pending``; both passed (SIGNOFF PASS, 30 and 31 checks;
 ``runs/release_r1.txt``), so the command's release bars do not cover the
 open row, and the design is still not signed off.
+
+A fourth trial after the release (T8)
+-------------------------------------
+
+T8, in a copy of the repository outside it, took T6's flow and added a
+diode only where the port lies more than 60 µm from its moved buffer, that
+is beyond the supply buses on the north and south edges (44 of the 668
+buffers). The command's timing passed (setup +0.179 ns, hold +0.106 ns),
+but its electrical check found ``u_part0/rsp_data[15]`` at 310 fF against
+300 fF despite the 30% capacitance margin, and flat timing failed setup by
+0.045 ns on an ``fft_`` input (hold +0.072 ns). The strict antenna deck failed on T8's GDS as well, with 20 markers over the bar, the worst a net of the east edge at a ratio of 740.1: there the buffer lies within 60 µm of its port, but the port net still climbs to TopMetal2, so the diode is needed at every moved buffer, as in T7. T8 was not kept.
+Moving the port buffers reshapes the placement along every edge, and the
+top's slack at the ports and on the partitions' long outputs is too thin
+for that without a closure pass of its own (setup and capacitance repair
+against the slow corner's extraction rather than the nominal one).

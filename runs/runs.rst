@@ -362,3 +362,13 @@ runs are in the files named in the last column.
      - 0
      - SIGNOFF PASS at both levels
      - closure.rst
+   * - T8
+     - top
+     - flow trial after the release, in a copy: as T6, diodes only beyond the supply buses
+     - +0.179 (command), -0.045 (flat)
+     - -0.045 (flat)
+     - +0.106 (command), +0.072 (flat)
+     - 
+     - strict antenna: 20 markers, worst ratio 740.1, FAIL
+     - one partition output 310 fF at the slow corner, FAIL; not kept
+     - closure.rst

@@ -163,7 +163,7 @@ $(TOP)/stitch.sum: $(TOP)/5_global.odb flow/stitch.tcl flow/rcw_top/settings.tcl
 $(TOP)/5_stitch.odb: $(TOP)/stitch.sum
 	$(call layout,flow/stitch.tcl,$(TOP)/logs/5_stitch.log,$(TOP_STEP))
 
-$(TOP)/place.sum: $(TOP)/5_stitch.odb constraints/rcw_top.sdc flow/place.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+$(TOP)/place.sum: $(TOP)/5_stitch.odb constraints/rcw_top.sdc flow/place.tcl flow/rcw_top/settings.tcl flow/rcw_top/ports.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(TOP)/6_place.odb: $(TOP)/place.sum
 	$(call layout,flow/place.tcl,$(TOP)/logs/6_place.log,$(TOP_STEP))
@@ -178,10 +178,16 @@ $(TOP)/route.sum: $(TOP)/7_cts.odb constraints/rcw_top.sdc flow/route.tcl flow/r
 $(TOP)/8_route.odb: $(TOP)/route.sum
 	$(call layout,flow/route.tcl,$(TOP)/logs/8_route.log,$(TOP_STEP))
 
-$(TOP)/finish.sum: $(TOP)/8_route.odb constraints/rcw_top.sdc flow/finish.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+# timing ECO on the routed layout against the corners' scaled wire loads
+$(TOP)/eco.sum: $(TOP)/8_route.odb constraints/rcw_top.sdc flow/eco.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP)/8_eco.odb: $(TOP)/eco.sum
+	$(call layout,flow/eco.tcl,$(TOP)/logs/8_eco.log,$(TOP_STEP))
+
+$(TOP)/finish.sum: $(TOP)/8_eco.odb constraints/rcw_top.sdc flow/finish.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(TOP)/final.odb: $(TOP)/finish.sum
-	$(call layout,flow/finish.tcl,$(TOP)/logs/9_finish.log,$(TOP_STEP))
+	$(call layout,flow/finish.tcl,$(TOP)/logs/9_finish.log,$(TOP_STEP) FLOW_ROUTED=8_eco)
 $(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds flow/merge_gds.py
 	$(call merge_gds,$(TOP)/final.def,$@,$(TOP)/logs/9_gds.log,$(KIT_LEFS) $(PART)/rcw_part.lef,$(KIT_GDS) $(PART)/final.gds)
 

@@ -3,7 +3,9 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 set build $::env(FLOW_BUILD)
 
 set clock_tree_built 1
-open_stage $build/8_route.odb constraints/$design.sdc $partition_views
+# the routed stage: 8_route, or 8_eco where a level has a timing ECO
+set routed [expr {[info exists ::env(FLOW_ROUTED)] ? $::env(FLOW_ROUTED) : "8_route"}]
+open_stage $build/$routed.odb constraints/$design.sdc $partition_views
 set_propagated_clock [all_clocks]
 
 # the database and DEF before extraction, which drops the router's patches

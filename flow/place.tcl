@@ -8,6 +8,7 @@ estimate_parasitics -placement
 
 # a buffer at every port, then electrical repair and setup on ideal clocks
 buffer_ports -inputs -outputs
+if {[file exists flow/$design/ports.tcl]} { source flow/$design/ports.tcl }
 repair_design
 repair_timing -setup -setup_margin 0.0
 detailed_placement

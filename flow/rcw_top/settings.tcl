@@ -34,6 +34,8 @@ set bus_spacing 5.0
 
 # placement
 set place_density 0.65
+# an input's lone buffer further than this from its port (um) moves to the port (ports.tcl)
+set port_buffer_reach 300.0
 
 # scan: chain ports of each clock as the first and last bit of test_scan_in, and the axes that cut the flops into chains
 # The chains run along the spine from the west edge to the east edge, so the flops are cut into strips across it.
@@ -69,3 +71,9 @@ set clock_delay_cell sg13g2_buf_2
 
 # layers whose supply wires above a width (um) need more space (um) to signal wires than the LEF gives
 set wide_spacing {TopMetal1 {2.5 5.0} TopMetal2 {2.5 5.0}}
+
+# timing ECO on the routed layout, against the corners' scaled wire loads (eco.tcl)
+set eco_setup_margin 0.30
+set eco_hold_margin 0.03
+set eco_cap_margin 5
+set eco_slew_margin 5

@@ -31,9 +31,10 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 set libraries [dict get {
   slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib}
+  typical {sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib}
   fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib}
 } $corner]
-set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set corner_name [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set inputs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram.lef \
   {*}[lmap library $libraries { string cat $kit/ $library }] \
   $::env(FLAT_TOP_NETLIST) $::env(FLAT_PART_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_SPEF) \
@@ -44,8 +45,9 @@ foreach input $inputs {
 if {[llength $faults]} { finish "$mode $corner not run" }
 
 # The flow extracts nominal RC only. The corner's RC is made by scaling every capacitance of a copy through its
-# C_UNIT line, by 1.12 for max RC and 0.88 for min RC, which is how the sign-off command derives its IHP corners.
-set cap_scale [dict get {slow 1.12 fast 0.88} $corner]
+# C_UNIT line, by 1.12 for max RC and 0.88 for min RC, which is how the sign-off command derives its IHP corners;
+# the typical corner takes the nominal RC.
+set cap_scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
 proc scaled_spef {source target scale} {
   set input [open $source r]
   set output [open $target w]

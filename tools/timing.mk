@@ -1,7 +1,7 @@
 FLAT_BUILD = $(or $(BUILD),build)
 FLAT_DIR = $(FLAT_BUILD)/flat_timing
 FLAT_MODES = func shift mbist
-FLAT_CORNERS = slow fast
+FLAT_CORNERS = slow typical fast
 FLAT_TOP_NETLIST ?= $(FLAT_BUILD)/rcw_top/final.v
 FLAT_PART_NETLIST ?= $(FLAT_BUILD)/rcw_part/final.v
 FLAT_TOP_SPEF ?= $(FLAT_BUILD)/rcw_top/final.spef

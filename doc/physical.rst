@@ -612,6 +612,38 @@ Register groups with an enable are gated by ``rcw_clock_gate``
 (``sg13g2_slgcp_1``), whose test enable is ``test_scan_en``, so every gate
 is open during shift.
 
+Input ports' first cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's Liberty models, which the hand-off gives the chip team, lump the
+wire from an input port to its first cell into the port's pin capacitance,
+which the driving cell outside then sees whole, while the layout's timing
+sees a resistive line. Where that wire is long, the two disagree: on the
+Doppler request inputs of the east edge and the scan inputs of the spine's
+chains on the west edge, whose first cells the timing-driven global
+placement put 1.0 to 2.8 mm inside, by up to 0.078 ns. So at placement
+(``flow/rcw_top/ports.tcl``) the buffer that an input drives alone moves to
+the core edge at its port when it lies more than 300 µm from it, an
+antenna diode goes beside it on the port's net (that net climbs to the
+upper metals at the die edge and has no diffusion below them), and the
+port's net is kept from further buffering. The other inputs' first cells
+lie within about 260 µm of their ports and stay where they are.
+
+Timing ECO at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow's repairs work on nominal RC; the sign-off corners scale every
+capacitance by 1.12 (slow) and 0.88 (fast), and the flat timing of the
+hierarchy also reads the kit's later revision of the cell library (see the
+flat timing record in runs/). After detailed routing the top therefore has
+an ECO stage (``flow/eco.tcl``): it extracts the routed layout, reads a
+scaled copy at each corner, repairs capacitance and slew with 5% in hand,
+setup to 0.30 ns and hold to 0.03 ns without moving placed cells, legalizes
+the new and resized cells only, and routes the nets whose pins changed. The
+0.30 ns is the gap measured between this view and the flat timing on the
+worst flat path of T9 (0.215 ns) with some room. The partition has no such
+stage; its sign-off and flat margins did not need one.
+
 As built
 --------
 

@@ -345,3 +345,73 @@ Moving the port buffers reshapes the placement along every edge, and the
 top's slack at the ports and on the partitions' long outputs is too thin
 for that without a closure pass of its own (setup and capacitance repair
 against the slow corner's extraction rather than the nominal one).
+
+Port buffers beyond reach, and the routed ECO (T9, T10)
+-------------------------------------------------------
+
+T5 to T8 moved every input port's lone buffer (668) and reshaped the
+placement along every edge. A listing of T4d's final database showed that
+only 32 inputs had their first cell more than 300 µm from the port, all
+between 740 and 1,216 µm away: ``dop_req_bin[0]`` to ``[6]`` and
+``dop_req_release`` on the east edge and the spine chains' ``test_scan_in``
+bits on the west edge; every other input's first cell lay within 256 µm.
+After ``buffer_ports`` the same listing at the placement stage gives 34
+lone buffers beyond 300 µm (the two reset inputs as well, whose buffers the
+later repairs bring nearer). T9 moves only those 34 to the core edge at
+their ports, puts an antenna diode beside each on the port's net, which T8
+had shown to be needed wherever such a buffer moves, and keeps the port's
+net (``flow/rcw_top/ports.tcl``, reach 300 µm in the top's settings).
+
+T9's layout passed the Liberty check at 0.011 ns and the command's slack
+and electrical checks (setup +0.198 ns, hold +0.109 ns), but flat timing
+failed setup by 6 ps at the slow corner, from ``fft_sof`` to
+``u_read_sched.dop_req_ready``. The command timed the same path at
++0.198 ns. Two causes were read off the two reports: the flat session reads
+the kit's cell Liberty, revision 0.1.4, while the flow and the command read
+the flow platform's copy, revision 0.1.3, which gave that path 3.6% less
+data delay; and the path's first cell, the ``buffer_ports`` buffer of
+``fft_sof``, an ``sg13g2_buf_1``, drove 0.112 pF with a 0.71 ns slew. The
+flow's own view of the routed T9 with the corners' scaled capacitance,
+0.209 ns on that path, agreed with the command, so the flow had no reason
+to touch it.
+
+T10 adds a timing ECO stage after detailed routing (``flow/eco.tcl``): it
+extracts the routed top, reads the capacitance scaled by 1.12 and 0.88 at
+the two corners, repairs capacitance and slew with 5% in hand and setup to
+0.30 ns, the measured 0.215 ns gap to the flat session with room, and hold
+to 0.03 ns, without moving placed cells; then it legalizes only the new and
+resized cells and routes again the nets whose pins changed. On T9's routed
+database it changed 7 cells (two capacitance buffers and one resize, one
+setup resize, three hold buffers) and routed 14 nets again, with no router
+markers or antenna violations left, and its worst slow setup in that view
+went from 0.210 to 0.380 ns. The partition was not rebuilt: its DEF and
+views are byte for byte P3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Command's timing, setup / hold
+     - Electrical
+     - Flat setup / hold
+     - Liberty check
+   * - T9
+     - +0.198 / +0.109
+     - clean
+     - -0.006 / +0.072
+     - 0.011 ns
+   * - T10
+     - +0.481 / +0.109
+     - clean
+     - +0.275 / +0.072
+     - 0.011 ns
+
+The flat insertion delay at the slow corner rose from T4d's 4.792 ns to
+5.023 ns in T9 and T10 (limit 5.1 ns); the latest clock pin is still a
+register of ``u_rsp_buffer``. Read in the flow's view with the slow
+corner's scaled capacitance, the whole rise sits in one trunk buffer of the
+top's tree, ``clkbuf_2_0_0_clk_core`` (``sg13g2_buf_16``), which the tree
+builder placed anew on the changed placement: it takes 0.382 ns in T10
+against 0.184 ns in T4d, and every register below it is that much later.
+The skew did not change (0.514 against 0.512 ns). The 0.077 ns left to the
+limit is listed in the integration notes' open items.

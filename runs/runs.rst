@@ -372,3 +372,23 @@ runs are in the files named in the last column.
      - strict antenna: 20 markers, worst ratio 740.1, FAIL
      - one partition output 310 fF at the slow corner, FAIL; not kept
      - closure.rst
+   * - T9
+     - top
+     - flow trial: an input's lone buffer more than 300 µm from its port moves there with a diode (34 inputs)
+     - +0.198 (command), -0.006 (flat)
+     - -0.006 (flat)
+     - +0.109 (command), +0.072 (flat)
+     - 
+     - 
+     - Liberty check 0.011 ns, pass; electrical clean; flat setup FAIL; not kept alone
+     - closure.rst
+   * - T10
+     - top
+     - T9 and a timing ECO on the routed top against the scaled corner extraction (7 cells changed, 14 nets routed again)
+     - +0.481 (command), +0.275 (flat)
+     - 0
+     - +0.109 (command), +0.072 (flat)
+     - 
+     - 
+     - Liberty check 0.011 ns, electrical clean, flat timing pass
+     - closure.rst

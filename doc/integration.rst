@@ -3,9 +3,10 @@ Integration
 
 The range-cube writer is delivered in IHP SG13G2 as the top ``rcw_top``,
 which holds four placements of the partition ``rcw_part``. Both levels are
-handed over. Runs named below (R1, H1 and so on) are those of the table
-of runs; R1 is the release run, a ``make signoff`` in a clean clone, and H1
-the ``make handoff`` that followed it, repeated as H1b.
+handed over. Runs named below (R2, H2 and so on) are those of the table
+of runs; R2 is the release run of release 1.1, a ``make signoff`` in a
+clean clone, and H2 the ``make handoff`` that followed it in the same
+clone. R1 and H1 were the runs of release 1.0.
 
 Hand-off views
 --------------
@@ -46,21 +47,17 @@ every mode and corner, each port's worst setup and hold slack on the top's
 models must agree with its netlist within 0.050 ns, the hold uncertainty
 (``rcw_top_liberty_check.txt``).
 
-On the released layout this check fails on 11 inputs of the east edge:
-``dop_req_bin[0]`` to ``[5]``, ``dop_req_release`` and ``test_scan_in``
-bits 48, 51, 59 and 63, by up to 0.078 ns (H1). Their nets run about
-1.1 mm from the port to the first cell, and the model lumps that wire's
-0.20 to 0.27 pF into the pin's capacitance, which the driving cell then
-sees whole. The model is therefore pessimistic for setup on those inputs,
-and optimistic for hold by up to 0.068 ns at the slow corner and 0.031 ns
-at the fast corner. Time these inputs from the top's netlist and SPEF, or
-add that much to their hold margin when the models are used. Every other
-port agrees within the bound. Since the manifest refuses the failing
-check's table, ``make handoff`` writes no ``build/handoff`` folder while
-this stands; the views it built, and judged, lie in ``build/rcw_part`` and
-``build/rcw_top`` under the names of the table's right-hand files
-(``final.gds``, ``rcw_top.lef``, ``rcw_top_slow.lib``, ``final_slow.spef``,
-``sdc/func_slow.sdc`` and so on).
+On the released layout (H2) every port agrees within 0.013 ns, the largest
+difference being ``dop_data[0]`` in slow setup. Release 1.0 failed this
+check by 0.078 ns on 11 inputs whose first cell lay about 1.1 mm inside the
+die; the top's flow now places the lone buffer of such an input at its port
+(Physical design document, section Input ports' first cells). In R2's
+layout every input's first cell lies within 347 µm of its port, measured
+between the pin and the cell's corner. The paths under
+the constraints' exceptions, from the resets, are listed in that table
+without the bound, because a model keeps the clock latency inside its arcs.
+``make handoff`` writes the folder only when every view passes its checks
+and the Liberty check passes.
 
 The SPEF of a corner is the sign-off command's extraction where that run
 read the same DEF, and otherwise the flow's nominal SPEF with every
@@ -131,16 +128,17 @@ which is the 0.8 ns scaled by the delay of the clock buffers.
      - Run
    * - mean clk_core arrival at the top's registers, slow
      - 4.3 ns
-     - 4.314 ns (after the clock tree, nominal RC)
-     - R1, top
-   * - latest clk_core arrival at any flop or SRAM clock pin, slow and fast
+     - 4.302 ns (after the clock tree, nominal RC)
+     - R2, top
+   * - latest clk_core arrival at any flop or SRAM clock pin, slow, typical
+       and fast
      - 5.1 ns at most
-     - 4.792 ns, 1.984 ns
-     - R1, flat timing
-   * - skew across the hierarchy, slow and fast
+     - 5.023 ns, 3.167 ns, 2.123 ns
+     - R2 (slow, fast) and F1 (typical), flat timing
+   * - skew across the hierarchy, slow, typical and fast
      - 0.8 ns at most
-     - 0.512 ns, 0.216 ns
-     - R1, flat timing
+     - 0.514 ns, 0.333 ns, 0.208 ns
+     - R2 and F1, flat timing
 
 Resets
 ------
@@ -210,9 +208,10 @@ The neighbour's later clock is added to the maximum delay of every ``fft_``
 and ``dop_`` input (4.7 ns and 5.2 ns at the slow corner) and subtracted
 from the minimum delay of every output to them (-0.8 ns). ``test_mode``,
 ``test_scan_en`` and ``test_mbist`` are held constant in each mode, as the
-Interface document gives under Test modes. The top's own sign-off (R1) met
-every mode at +0.409 ns setup and +0.099 ns hold. The flat timing of both
-levels together (R1) met setup at +0.248 ns and hold at +0.072 ns. Its
+Interface document gives under Test modes. The top's own sign-off (R2) met
+every mode at +0.481 ns setup and +0.109 ns hold. The flat timing of both
+levels together (R2) met setup at +0.275 ns and hold at +0.072 ns, and at
+the typical corner (F1) +2.171 ns and +0.136 ns. Its
 worst slacks by port class, setup at the slow corner and hold at the fast
 corner over the modes func and mbist, in ns:
 
@@ -223,20 +222,20 @@ corner over the modes func and mbist, in ns:
      - Inputs, setup / hold
      - Outputs, setup / hold
    * - ``fft_``
-     - +0.260 / +0.165
-     - +0.962 / +0.915
+     - +0.308 / +0.102
+     - +0.745 / +0.998
    * - ``dop_``
-     - +0.248 / +0.183
-     - +0.473 / +0.516
+     - +0.407 / +0.143
+     - +0.275 / +0.572
    * - ``cfg_``
-     - +13.132 / +0.243
-     - +16.791 / +0.560
+     - +13.645 / +0.269
+     - +16.697 / +0.493
    * - ``test_``
-     - +22.070 / +0.389
-     - +20.524 / +0.869
+     - +21.700 / +0.426
+     - +19.983 / +1.043
    * - partition pins
-     - +0.912 / +0.153 (into)
-     - +0.699 / +0.163 (out of)
+     - +0.585 / +0.105 (into)
+     - +1.104 / +0.160 (out of)
 
 Supply
 ------
@@ -266,12 +265,12 @@ The buses are 30 µm wide and 5 µm apart in the top's grid settings. On both
 edges the VDD bus lies outside the VSS bus, so a strap to a VSS tap must
 pass the VDD bus.
 
-The power of the workload for the whole block is 82.85 mW at the typical
-corner (the top's sign-off run R1), 69.04 mA per rail at 1.2 V. The split
+The power of the workload for the whole block is 82.71 mW at the typical
+corner (the top's sign-off run R2), 68.93 mA per rail at 1.2 V. The split
 between the taps comes from the top's drop analysis in the same run, with
 each tap as an ideal source: the current of a tap is the sum over the
 segments and vias that leave its 30 x 30 µm box on TopMetal2, and the taps
-of each rail add up to the rail's current within 0.02 mA (``make
+of each rail add up to the rail's current within 0.01 mA (``make
 power-check``, which fails when they differ by more than 1%).
 
 .. list-table::
@@ -283,46 +282,47 @@ power-check``, which fails when they differ by more than 1%).
      - VDD, 1.25 times
      - VSS, 1.25 times
    * - north, x 734.9
-     - 12.66 mA
-     - 12.74 mA
-     - 15.83 mA
-     - 15.93 mA
+     - 12.62 mA
+     - 12.71 mA
+     - 15.78 mA
+     - 15.88 mA
    * - north, x 2161.5
-     - 10.89 mA
-     - 10.70 mA
-     - 13.61 mA
-     - 13.37 mA
+     - 10.87 mA
+     - 10.68 mA
+     - 13.59 mA
+     - 13.35 mA
    * - north, x 3588.1
-     - 12.19 mA
+     - 12.18 mA
      - 12.20 mA
-     - 15.24 mA
-     - 15.26 mA
+     - 15.23 mA
+     - 15.25 mA
    * - south, x 1080.8
-     - 16.83 mA
-     - 17.14 mA
-     - 21.04 mA
-     - 21.42 mA
+     - 16.79 mA
+     - 17.09 mA
+     - 20.98 mA
+     - 21.36 mA
    * - south, x 3242.3
-     - 16.47 mA
-     - 16.26 mA
-     - 20.59 mA
-     - 20.33 mA
+     - 16.46 mA
+     - 16.25 mA
+     - 20.58 mA
+     - 20.31 mA
    * - all five
-     - 69.05 mA
-     - 69.04 mA
-     - 86.31 mA
-     - 86.30 mA
+     - 68.93 mA
+     - 68.93 mA
+     - 86.16 mA
+     - 86.15 mA
 
 Each half of the die draws about the same current (35.7 mA through the
 north taps and 33.3 mA through the south ones on VDD), so each of the two
 south taps carries more than each of the three north ones.
 
 At 1.25 times the workload, the drops of the top and of the partition fed
-at its TopVia1 landings add up to 4.022 mV (0.335%) on VDD and 3.466 mV
-(0.289%) on VSS, or 3.476 mV with the eastern column's landings (E1),
+at its TopVia1 landings add up to 3.921 mV (0.327%) on VDD and 3.438 mV
+(0.286%) on VSS, or 3.448 mV with the eastern column's landings (E1),
 against 2% of the supply, and the worst current density is 30.1% of the LEF
 limit, on a partition's Metal5 pin as the top's analysis sees it (``make
-power-check`` on R1). The pad ring and the package are outside these
+power-check`` on R2). The maps of R2 are in the power check record of
+runs/. The pad ring and the package are outside these
 figures.
 
 Scan
@@ -358,8 +358,8 @@ partitions' chains pass through the spine without registers.
      - 81
 
 A load of the longest chain takes 315 cycles (12.6 µs). The shift
-simulation of the final netlists (R1) measured every chain at its traced
-length. It ran without timing, and hold on the scan paths rests on the
+simulation of the final netlists (R1, and again R2) measured every chain
+at its traced length. It ran without timing, and hold on the scan paths rests on the
 static timing of the shift mode. No capture cycle was simulated, and
 capture (``test_mode`` high, ``test_scan_en`` low) is not a timed mode.
 
@@ -371,11 +371,11 @@ the functional period. ``test_mbist`` is set high while ``rst_core_n`` is
 low and kept steady until the test ends, with ``test_mode`` and
 ``test_scan_en`` low, and the test starts when the core leaves reset.
 ``test_mbist_done`` rises 10,266 ``clk_core`` cycles after the release
-(R1), and ``test_mbist_fail`` rises with it where any bank failed. Both
+(R1, R2), and ``test_mbist_fail`` rises with it where any bank failed. Both
 hold until the next core reset, which with ``test_mbist`` low returns the
 block to functional mode. A fail bit per bank is read from the ``MBIST``
 register (bit 4p + k for bank k of partition p). The simulation of the
-final netlists passed (R1). With bit 37 of word 517 of bank 9 held at 0 it
+final netlists passed (R1, R2). With bit 37 of word 517 of bank 9 held at 0 it
 reported bank 9 alone, and with bit 12 of the same word of bank 6 held at 1
 it reported bank 6 alone.
 
@@ -417,21 +417,28 @@ another value needs a new synthesis, layout and sign-off of the top.
 Open items at release
 ---------------------
 
-Both levels give SIGNOFF PASS and pass ``--release`` (R1), and the kit's
-extra DRC rules pass at the top (D1). The design is not signed off: the
-Liberty check of the hand-off fails, as described under Hand-off views,
-and stands in ``signoff/pending``. What no check fails on, but the chip team
-should know:
+Both levels give SIGNOFF PASS and pass ``--release`` (R2), ``signoff/pending``
+is empty, the hand-off passes every check including the Liberty check (H2),
+the strict antenna deck passes on the top's GDS (A3), and the kit's extra
+DRC rules at the top are recorded under D2 in the table of runs. What no
+check fails on, but the chip team should know:
 
-* No metal fill is drawn, and the kit's density rules were not run at
-  either level. The pad ring and the package are outside every drop figure.
+* No metal fill is drawn. The kit's density rules were run once on the
+  top's GDS (run K1 in the table of runs, outside every make target); the
+  result is recorded there. The pad ring and the package are outside every
+  drop figure.
+* The latest clock arrival across the hierarchy at the slow corner is
+  5.023 ns, 0.077 ns inside the 5.1 ns limit: one trunk buffer of the top's
+  tree was rebuilt slower on the layout of release 1.1 (0.23 ns later than
+  release 1.0's 4.792 ns, at the same skew).
 * The partition's timing models are written with its nominal extraction at
   every corner, so the top's own sign-off sees the partitions' arcs with
   nominal wire RC at the slow and fast corners. Flat timing, which reads the
   partitions' netlists and their SPEF scaled to each corner, covers the
-  hierarchy at +0.248 ns setup and +0.072 ns hold (R1). It scales only the
-  capacitance of the nominal extraction, by 1.12 and 0.88, and did not run
-  the typical corner.
+  hierarchy at +0.275 ns setup and +0.072 ns hold (R2) and at the typical
+  corner (F1). It scales only the capacitance of the nominal extraction, by
+  1.12 and 0.88, and it reads the kit's later revision of the cell library
+  (0.1.4), while the flow and the sign-off command read revision 0.1.3.
 * The partition's sign-off run feeds its drop analysis at the TopVia1
   landings of the western column (``u_part0``, ``u_part2``). The eastern
   column's, 36.48 µm west of them in the partition, ran once outside the
@@ -442,9 +449,9 @@ should know:
   of the shift mode.
 * Mutants that no legal stimulus reaches survive, with the argument for
   each, in the Testbench document, section Known survivors.
-* The placed cell counts (21,382 a partition, 33,362 at the top, 118,890
+* The placed cell counts (21,382 a partition, 33,062 at the top, 118,590
   over all levels, by the sign-off command's count) are well above the
   estimates, which the synthesized counts meet (81,509 against 82,000).
-  At the top, the hold repair's 6,015 cells, the setup and fan-out
-  repair's 5,561 buffers and 1,525 antenna diodes account for most of the
+  At the top, the hold repair's 5,594 cells, the setup and fan-out
+  repair's 5,591 buffers and 1,537 antenna diodes account for most of the
   difference.

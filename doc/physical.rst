@@ -627,7 +627,9 @@ the core edge at its port when it lies more than 300 µm from it, an
 antenna diode goes beside it on the port's net (that net climbs to the
 upper metals at the die edge and has no diffusion below them), and the
 port's net is kept from further buffering. The other inputs' first cells
-lie within about 260 µm of their ports and stay where they are.
+lie within about 260 µm of their ports and stay where they are. In the
+final layout of T10 the farthest first cell of any input lies 347 µm from
+its pin (``test_scan_in[31]``), after legalization and the later repairs.
 
 Timing ECO at the top
 ~~~~~~~~~~~~~~~~~~~~~

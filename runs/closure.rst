@@ -415,3 +415,39 @@ builder placed anew on the changed placement: it takes 0.382 ns in T10
 against 0.184 ns in T4d, and every register below it is that much later.
 The skew did not change (0.514 against 0.512 ns). The 0.077 ns left to the
 limit is listed in the integration notes' open items.
+
+Release run R2 and its hand-off (H2)
+------------------------------------
+
+R2 is the release run of release 1.1: a clean clone of commit ``ff04f6b``
+(the T10 flow, with ``signoff/pending`` empty) into an empty build folder
+ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` from 22:01 to
+22:48 UTC on 23 December 2026, and then ``make handoff`` (H2, to 22:53) in
+the same clone. Its DEFs and netlists are byte for byte those of T10 and P3
+in the working tree.
+
+* SIGNOFF PASS at both levels in the whole runs with ``--record``
+  (partition +1.186 / +0.088 ns, 29 checks; top +0.481 / +0.109 ns, 30
+  checks) and in the ``--release`` runs (30 and 31 checks). The record
+  renewed ``runs/signoff.csv``: the top's setup, hold, power (82.71 mW),
+  cell area, wire length and endpoint counts changed, the partition's
+  figures did not.
+* Own checks: flat timing passed (setup +0.275 ns, hold +0.072 ns,
+  insertion 5.023 / 2.123 ns, skew 0.514 / 0.208 ns); the power check
+  passed (VDD 3.921 mV, VSS 3.438 mV whole chip at 1.25 times); scan shift
+  through 16 and 96 chains; the four-state reset check; MBIST in 10,266
+  cycles, with a bit held at 0 in bank 9 and one held at 1 in bank 6 each
+  reported.
+* H2: every view of both levels was built and judged, and the Liberty
+  check passed at 0.013 ns (``dop_data[0]``, slow setup) against the bound
+  of 0.050 ns (``runs/release_r2_liberty.txt``). The manifest lists 40
+  files under commit ``ff04f6be2046-dirty``: the only change in the clone
+  was ``runs/signoff.csv``, which the ``--record`` run had rewritten and
+  which was then committed with these records.
+
+The check lines and verdicts are in ``runs/release_r2.txt``. The strict
+antenna deck ran on the same GDS in the working tree (A3, 1,146 s): 29
+rules, 0 markers over the bar, ``ANTENNA PASS``. The typical corner of the
+flat timing, added after R2's commit, ran on the same netlists and SPEF
+files in the working tree (F1) and passed in every mode (setup +2.171 ns,
+hold +0.136 ns, insertion 3.167 ns, skew 0.333 ns).

@@ -6,10 +6,19 @@ sees neither the paths inside the partitions nor the clock tree from the
 ``clk_core`` port down to the partitions' registers. ``make flat-timing``
 links the top's final netlist with the partition's netlist for all four
 instances, reads the top's SPEF and the partition's SPEF once per instance,
-and times each mode at the slow corner (1.08 V, 125 C, max RC) and the fast
-corner (1.32 V, -40 C, min RC) with propagated clocks and 5% derates. Each
+and times each mode at the slow corner (1.08 V, 125 C, max RC), the
+typical corner (1.20 V, 25 C, nominal RC, since the release run R2) and the
+fast corner (1.32 V, -40 C, min RC) with propagated clocks and 5% derates. Each
 mode and corner runs in a session of its own, so that the reference pins of
 the port delays are picked on that corner's tree.
+
+The session reads the cell and memory Liberty files of the installed kit
+(its ``libs.ref``), whose cell library is revision 0.1.4 of 4 November
+2025. The flow and the sign-off command read the flow platform's copies,
+revision 0.1.3 of 13 June 2025 (the memory views differ only in how one
+number is written). On the worst flat path of T9 the kit's revision gave
+3.6% more data delay than the platform's, so the flat figures are the more
+pessimistic of the two.
 
 The flow extracts one nominal SPEF per level. The corner's RC is made from
 it by scaling every capacitance by 1.12 (max RC) or 0.88 (min RC), which is
@@ -155,7 +164,7 @@ input, and both fail as they must:
 Not checked
 -----------
 
-The typical corner was not run. The corner RC rests on the scaled nominal
+The typical corner was not run before F1. The corner RC rests on the scaled nominal
 extraction, not on a fresh extraction per corner. The partition's views were
 written at 05:32 and its layout was rebuilt at 06:17, so the top's tree was
 balanced against the earlier partition, although the flat figures above
@@ -273,3 +282,71 @@ is a scan path in ``u_rsp_buffer``. The T4d row of the closure record gave
 +0.287 ns setup from an earlier version of the script, whose reference
 arrival for the port delays was not yet narrowed to the top's own
 registers.
+
+Release run R2 and the typical corner (F1)
+------------------------------------------
+
+R2 (a clean clone of commit ``ff04f6b``, layouts T10 and P3) ran the check
+at the slow and fast corners. F1 ran the typical corner, added after that
+commit, on the same netlists and SPEF files in the working tree. All
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Into setup / hold
+     - Out setup / hold
+     - Insertion
+     - Skew
+   * - func, mbist, slow
+     - +0.275
+     - +0.232
+     - 0.585 / 0.573
+     - 1.104 / 0.518
+     - 5.023
+     - 0.514
+   * - func, mbist, typical (F1)
+     - +2.171
+     - +0.136
+     - 2.658 / 0.260
+     - 2.921 / 0.289
+     - 3.167
+     - 0.333
+   * - func, mbist, fast
+     - +3.187
+     - +0.072
+     - 3.797 / 0.105
+     - 3.939 / 0.160
+     - 2.123
+     - 0.208
+   * - shift, slow
+     - +1.371
+     - +0.232
+     - 3.790 / 0.573
+     - 19.279 / 0.518
+     - 5.023
+     - 0.514
+   * - shift, typical (F1)
+     - +4.858
+     - +0.136
+     - 6.079 / 0.260
+     - 21.096 / 0.289
+     - 3.167
+     - 0.333
+   * - shift, fast
+     - +6.430
+     - +0.072
+     - 7.337 / 0.105
+     - 22.114 / 0.160
+     - 2.123
+     - 0.208
+
+The worst setup at the slow corner is the output class ``dop_`` (+0.275 ns);
+the ``fft_`` inputs, among them ``fft_sof``, whose path to
+``u_read_sched.dop_req_ready`` failed by 6 ps in T9, now have at least
++0.308 ns after the ECO stage. The
+insertion delay at the slow corner, 5.023 ns, leaves 0.077 ns to the
+limit; the closure record says where the 0.23 ns over T4d comes from.

@@ -221,10 +221,10 @@ segments lie at a landing, where the current from both sides of a pin meets
 The maps of I1 are ``doc/images/ir_part_vdd.png``,
 ``doc/images/ir_part_vss.png``, ``doc/images/ir_part_vdd_current.png`` and
 ``doc/images/ir_part_vss_current.png``, with the 588 landing sources of each
-rail marked as small squares. Those of T3 are ``doc/images/ir_top_vdd.png``,
+rail marked as small squares. Those of T3 were ``doc/images/ir_top_vdd.png``,
 ``doc/images/ir_top_vss.png``, ``doc/images/ir_top_vdd_current.png`` and
 ``doc/images/ir_top_vss_current.png``, with the five taps of each rail
-marked. The current density maps show the worst segment or via in each bin,
+marked; these files now hold the maps of R2 (below). The current density maps show the worst segment or via in each bin,
 over all layers. In the partition Metal1 leads, and at the top the Metal5
 pins of the partitions below the two south taps.
 
@@ -273,6 +273,23 @@ supply within 1%. A case whose two taps carry 6 mA of a rail's 10 mA
   FAIL taps VDD: the taps carry 6.00 mA, but the run's 12.00 mW at 1.2 V is 10.00 mA
 
 The taps' currents of R1 are in the Integration document, section Supply.
+
+Release run R2
+~~~~~~~~~~~~~~
+
+R2 (a clean clone of commit ``ff04f6b``, layouts T10 and P3) ran the check
+after its whole sign-off runs. The partition is P3's, and its figures are
+those above. The top, with its 34 moved port buffers, diodes and ECO cells,
+drew 82.71 mW at the workload (68.93 mA a rail) and dropped 3.405 mV (VDD)
+and 2.888 mV (VSS) at 1.25 times. The whole chip at 1.25 times: VDD
+3.405 + 0.516 = 3.921 mV (0.327%), VSS 2.888 + 0.550 = 3.438 mV (0.286%),
+or 3.448 mV with E1's eastern landings, against 2.0%. The worst current
+density is again a Metal5 pin of a partition as the top sees it, 30.08% of
+the limit (VDD) and 21.69% (VSS). ``POWER PASS``. The top's maps of R2 are
+``doc/images/ir_top_vdd.png``, ``doc/images/ir_top_vss.png``,
+``doc/images/ir_top_vdd_current.png`` and
+``doc/images/ir_top_vss_current.png``; the partition's maps are unchanged.
+The taps' currents of R2 are in the Integration document, section Supply.
 
 Not checked
 -----------

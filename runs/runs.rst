@@ -392,3 +392,43 @@ runs are in the files named in the last column.
      - 
      - Liberty check 0.011 ns, electrical clean, flat timing pass
      - closure.rst
+   * - R2
+     - both
+     - release run: make signoff in a clean clone of ff04f6b (T10, P3)
+     - +1.186, +0.481; flat +0.275
+     - 0
+     - +0.088, +0.109; flat +0.072
+     - 
+     - 0
+     - SIGNOFF PASS at both levels, whole and --release; own checks pass
+     - closure.rst, release_r2.txt
+   * - H2
+     - both
+     - make handoff after R2, in the same clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 40 files; Liberty check 0.013 ns, pass
+     - closure.rst, release_r2_liberty.txt
+   * - A3
+     - top
+     - strict antenna deck on T10's GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 markers
+     - 1,146 s
+     - closure.rst
+   * - F1
+     - both
+     - flat timing at the typical corner on T10 and P3
+     - +2.171
+     - 0
+     - +0.136
+     - 
+     - 
+     - insertion 3.167 ns, skew 0.333 ns
+     - closure.rst, flat_timing.rst

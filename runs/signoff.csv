@@ -19,16 +19,16 @@ rcw_top,bench_ct_latency_cycles,12
 rcw_top,bench_cycles,11352
 rcw_top,bench_in_cycles_per_beat,2
 rcw_top,bench_out_cycles_per_bin_chirp,2
-rcw_top,cell_area_um2,798256
+rcw_top,cell_area_um2,791550
 rcw_top,core_area_um2,1.3247e+07
 rcw_top,die_area_um2,1.43613e+07
-rcw_top,excepted_endpoints,3756
+rcw_top,excepted_endpoints,3762
 rcw_top,exceptions,15
-rcw_top,hold_slack_ns,0.099451
+rcw_top,hold_slack_ns,0.108774
 rcw_top,max_delays_ns,9.708
 rcw_top,period_ns,9.708
-rcw_top,power_mw,82.8533
-rcw_top,setup_slack_ns,0.408983
+rcw_top,power_mw,82.7133
+rcw_top,setup_slack_ns,0.481277
 rcw_top,synth_cells,17573
-rcw_top,timed_endpoints,59044
-rcw_top,wire_length_um,3.79899e+06
+rcw_top,timed_endpoints,59047
+rcw_top,wire_length_um,3.76649e+06

@@ -33,7 +33,7 @@ define merge_gds
 	tail -1 $(3)
 endef
 
-.PHONY: all part top placed signoff drc-extra pictures antenna-strict antenna-strict-bad synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts
+.PHONY: all part top placed signoff drc-extra density pictures antenna-strict antenna-strict-bad synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts
 .PHONY: check-floorplan check-floorplan-part check-floorplan-taps check-floorplan-top check-floorplan-bad clean FORCE
 all: part top
 part: $(PART)/final.gds $(PART_VIEWS)
@@ -228,6 +228,14 @@ drc-extra: top
 # the stricter antenna deck for partition edges on the top's GDS, outside CI (about half an hour), and a gate on a
 # large Metal1 plate without a diode, which it must reject
 ANTENNA_DIR = $(BUILD)/antenna_strict
+
+# the kit's density rules on the top's GDS, partitions included (no fill is drawn, so they fail; run K1)
+DENSITY_PDK_ROOT = $(or $(PDK_ROOT),/opt/pdk)
+DENSITY_KLAYOUT = $(DENSITY_PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+density: top
+	rm -rf $(BUILD)/density
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(DENSITY_KLAYOUT) $(or $(PYTHON_EXE),python3) $(DENSITY_KLAYOUT)/tech/drc/run_drc.py \
+	  --path=$(TOP)/final.gds --topcell=rcw_top --density_only --density_thr=4 --run_dir=$(BUILD)/density
 antenna-strict: top
 	scripts/antenna_strict.sh $(TOP)/final.gds rcw_top $(ANTENNA_DIR)
 antenna-strict-bad:

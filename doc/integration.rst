@@ -423,10 +423,12 @@ the strict antenna deck passes on the top's GDS (A3), and the kit's extra
 DRC rules at the top are recorded under D2 in the table of runs. What no
 check fails on, but the chip team should know:
 
-* No metal fill is drawn. The kit's density rules were run once on the
-  top's GDS (run K1 in the table of runs, outside every make target); the
-  result is recorded there. The pad ring and the package are outside every
-  drop figure.
+* No metal or active fill is drawn, so the kit's density rules fail on the
+  top's GDS (``make density``, run K1): global density is 29.0% on Activ,
+  14.6% to 23.7% on Metal1 to Metal5 (minimum 35%), and 21.7% and 24.4% on
+  TopMetal1 and TopMetal2 (minimum 25%), with 293 markers in all. Fill must
+  be added, and its capacitance is in none of the timing figures. The pad
+  ring and the package are outside every drop figure.
 * The latest clock arrival across the hierarchy at the slow corner is
   5.023 ns, 0.077 ns inside the 5.1 ns limit: one trunk buffer of the top's
   tree was rebuilt slower on the layout of release 1.1 (0.23 ns later than

@@ -451,3 +451,17 @@ rules, 0 markers over the bar, ``ANTENNA PASS``. The typical corner of the
 flat timing, added after R2's commit, ran on the same netlists and SPEF
 files in the working tree (F1) and passed in every mode (setup +2.171 ns,
 hold +0.136 ns, insertion 3.167 ns, skew 0.333 ns).
+
+Density rules (K1)
+------------------
+
+No metal or active fill is drawn at either level. K1 ran the kit's density
+rules (``run_drc.py --density_only``, 4 threads, 2,470 s) on the top's GDS
+of T10, with the partitions merged in, to measure what fill the chip team
+or a later release must add. It fails, as expected without fill, with 293
+markers: the global minimum density on Activ (29.04% against 35%), Metal1
+to Metal5 (23.73, 14.60, 17.18, 22.10 and 18.22% against 35%), TopMetal1
+(21.73%) and TopMetal2 (24.39%) against 25%, and 283 window markers of the
+rules M1Fil.h to M5Fil.h. GatPoly (22.82% against a minimum of 15%) and
+every maximum pass. ``make density`` repeats the run; it is outside CI and
+``make signoff``.

@@ -432,3 +432,13 @@ runs are in the files named in the last column.
      - 
      - insertion 3.167 ns, skew 0.333 ns
      - closure.rst, flat_timing.rst
+   * - K1
+     - top
+     - the kit's density rules (make density, as run by hand before the target existed) on T10's GDS
+     - 
+     - 
+     - 
+     - 
+     - 293 markers
+     - FAIL: no fill is drawn; Activ 29.0%, Metal1 to Metal5 14.6 to 23.7% against 35%, TopMetal1 21.7% and TopMetal2 24.4% against 25%
+     - closure.rst

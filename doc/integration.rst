@@ -435,7 +435,9 @@ check fails on, but the chip team should know:
   release 1.0's 4.792 ns, at the same skew).
 * The partition's timing models are written with its nominal extraction at
   every corner, so the top's own sign-off sees the partitions' arcs with
-  nominal wire RC at the slow and fast corners. Flat timing, which reads the
+  nominal wire RC at the slow and fast corners; views written with the
+  corners' RC differ by up to 0.117 ns in clock-to-output and 0.054 ns in
+  setup over their tables (V1). Flat timing, which reads the
   partitions' netlists and their SPEF scaled to each corner, covers the
   hierarchy at +0.275 ns setup and +0.072 ns hold (R2) and at the typical
   corner (F1). It scales only the capacitance of the nominal extraction, by

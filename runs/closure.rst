@@ -465,3 +465,26 @@ to Metal5 (23.73, 14.60, 17.18, 22.10 and 18.22% against 35%), TopMetal1
 rules M1Fil.h to M5Fil.h. GatPoly (22.82% against a minimum of 15%) and
 every maximum pass. ``make density`` repeats the run; it is outside CI and
 ``make signoff``.
+
+Partition views at the corners' RC (V1)
+---------------------------------------
+
+The partition's timing views are written with its nominal extraction at
+every corner. V1 measured what that leaves out: the same script wrote the
+slow and fast views in sessions of their own from a copy of the nominal
+SPEF with every capacitance scaled by 1.12 and 0.88, and every arc was
+compared with the released view, value by value over each table (so the
+figures are the largest over all slews and loads, not at the operating
+point). At the slow corner the scaled view is slower by up to 0.117 ns in
+clock-to-output (``bist_fail[0]``, 0.122 ns on ``test_scan_out[9]``), its
+setup constraints are larger by up to 0.054 ns and its hold constraints
+smaller by up to 0.041 ns, and the clock tree path is 0.038 ns longer. At
+the fast corner clock-to-output is faster by up to 0.049 ns (0.050 ns on
+``test_scan_out[14]``), hold larger by up to 0.020 ns and setup smaller by
+up to 0.025 ns. The top's own sign-off therefore reads the partition edges
+slightly optimistically at both corners; the flat timing, which reads the
+partitions' netlists with the scaled SPEF, met them with +0.585 ns setup
+into and +1.104 ns out of the partitions at the slow corner, and +0.105 ns
+and +0.160 ns hold at the fast corner (R2). The views were not kept, since
+new views would change the top's inputs and need a new top layout and
+release.

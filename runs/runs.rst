@@ -442,3 +442,13 @@ runs are in the files named in the last column.
      - 293 markers
      - FAIL: no fill is drawn; Activ 29.0%, Metal1 to Metal5 14.6 to 23.7% against 35%, TopMetal1 21.7% and TopMetal2 24.4% against 25%
      - closure.rst
+   * - V1
+     - partition
+     - its slow and fast timing views written from the nominal SPEF scaled by 1.12 and 0.88, compared with the released views (not kept)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - arcs differ by up to +0.117 ns (slow clock-to-output), +0.054 ns setup, -0.041 ns hold
+     - closure.rst

@@ -420,7 +420,7 @@ Open items at release
 Both levels give SIGNOFF PASS and pass ``--release`` (R2), ``signoff/pending``
 is empty, the hand-off passes every check including the Liberty check (H2),
 the strict antenna deck passes on the top's GDS (A3), and the kit's extra
-DRC rules at the top are recorded under D2 in the table of runs. What no
+DRC rules pass at the top (D2). What no
 check fails on, but the chip team should know:
 
 * No metal or active fill is drawn, so the kit's density rules fail on the

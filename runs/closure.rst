@@ -488,3 +488,23 @@ into and +1.104 ns out of the partitions at the slow corner, and +0.105 ns
 and +0.160 ns hold at the fast corner (R2). The views were not kept, since
 new views would change the top's inputs and need a new top layout and
 release.
+
+Extra DRC rules on release 1.1 (D2)
+-----------------------------------
+
+D2 ran the command of ``make drc-extra`` (``signoff run
+signoff/rcw_top_drc.toml --only drc -j 6``) in R2's clone as soon as the
+whole runs had ended, beside ``make handoff`` and without make, so that no
+second make checked the stages at the same time. It passed::
+
+  PASS  drc          3 of 3 items passed, 2272 s
+        note: black boxes, not checked inside: rcw_part (passed in .../signoff/rcw_part/report.json)
+        note: density was not checked
+  deck: ran 862 KLayout rules
+
+As in D1, the decks' marker files hold min-area markers that the command
+does not count, 9 this time (one M3.d, eight M5.d), and a script that
+compared their centres with the partitions' placements in the top's DEF
+found all 9 inside the outlines of ``u_part1``, ``u_part2`` and
+``u_part3``, where the black boxes cut the partition's shapes; the
+partition's own run, with the same rules, passed. Nothing else was marked.

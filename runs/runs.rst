@@ -452,3 +452,13 @@ runs are in the files named in the last column.
      - 
      - arcs differ by up to +0.117 ns (slow clock-to-output), +0.054 ns setup, -0.041 ns hold
      - closure.rst
+   * - D2
+     - top
+     - make drc-extra's command (--only drc with the extra rules, -j 6) in R2's clone, after its whole runs
+     - 
+     - 
+     - 
+     - 
+     - 0 counted (9 min-area markers inside the partitions' outlines)
+     - drc PASS, 862 rules, 2,272 s
+     - closure.rst

@@ -420,8 +420,9 @@ Open items at release
 Both levels give SIGNOFF PASS and pass ``--release`` (R2), ``signoff/pending``
 is empty, the hand-off passes every check including the Liberty check (H2),
 the strict antenna deck passes on the top's GDS (A3), and the kit's extra
-DRC rules pass at the top (D2). What no
-check fails on, but the chip team should know:
+DRC rules pass at the top (D2). What the chip team should know besides,
+including the kit's density rules, which fail since no fill is drawn and
+which the sign-off configuration does not enable:
 
 * No metal or active fill is drawn, so the kit's density rules fail on the
   top's GDS (``make density``, run K1): global density is 29.0% on Activ,

@@ -38,3 +38,9 @@ check and the MBIST run passed on the final netlists of both levels,
 ``test_mbist_fail``: bit 37 of word 517 of bank 9 held at 0 (MBIST
 register 0x00030200) and bit 12 of the same word of bank 6 held at 1
 (0x00030040), each reporting its bank alone.
+
+The release run R2 (a clean clone of commit ``ff04f6b``, layouts T10 and
+P3) repeated both on its final netlists with the same results: the
+four-state check passed, MBIST ended after 10,266 cycles without a fail,
+and the two fault runs raised ``test_mbist_fail`` with MBIST register
+0x00030200 (bank 9, bit held at 0) and 0x00030040 (bank 6, bit held at 1).

@@ -63,6 +63,12 @@ In the release run R1 (``make signoff`` in a clean clone of commit
 equal those of T4d and P3) both levels passed again with the same chain
 lengths.
 
+In the release run R2 (a clean clone of commit ``ff04f6b``, final netlists
+equal to those of T10 and P3) both levels passed again, 379 shift cycles a
+level, with the same chain lengths: at the top 60 chains of 314 flops and 4
+of 315 through the partitions, 24 of 281 and 7 of 280 (bits 70, 74, ..., 94)
+of the top's own registers, and one of 81 on ``clk_cfg``.
+
 Bad inputs
 ----------
 

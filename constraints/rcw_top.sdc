@@ -38,40 +38,40 @@ set_load 0.010 [all_outputs]
 # The range FFT and the Doppler engine reach their port registers at 5.1 ns, 0.8 ns after this block's planned 4.3 ns
 # at the slow corner, so their data leaves and is taken that much later. Inputs get it on -max and outputs on -min.
 # At the other corners it shrinks with the clock buffers' delay (sg13g2_buf_8 and buf_16 at 0.66 typical, 0.46 fast).
+# The sign-off command reads these constraints once a corner, with that corner's offset. The flow times both corners
+# with one reading, so there the setup side (-max) takes the slow corner's offset, where setup binds, and the hold
+# side (-min) the fast corner's, where hold binds; the slow corner's hold at the outputs is judged at sign-off.
 set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
-set neighbour_late [dict get {slow 0.80 typical 0.53 fast 0.37} $corner_role]
+set neighbour_offsets {slow 0.80 typical 0.53 fast 0.37}
+set neighbour_late_max [dict get $neighbour_offsets [expr {$rcw_mode eq "flow" ? "slow" : $corner_role}]]
+set neighbour_late_min [dict get $neighbour_offsets [expr {$rcw_mode eq "flow" ? "fast" : $corner_role}]]
 
 # Scan shift times the FFT and Doppler ports by the general share of the period, as every other port.
 set general_budget [expr {0.4 * $core_period}]
 set fft_budget [expr {$rcw_mode eq "shift" ? $general_budget : 3.9}]
 set dop_budget [expr {$rcw_mode eq "shift" ? $general_budget : 4.4}]
 
-# The input delays count from the mean clock arrival of the port registers, so a register clocked after the mean
-# loses that much hold (0.27 ns at one fft_data register at the fast corner). The flow repairs the data buses, which
-# go straight to their registers, against 0.1 ns more than the general hold margin. The controls pass logic on their
-# way and keep their setup, and the sign-off modes keep the plain budget.
-set port_hold_margin [expr {$rcw_mode eq "flow" ? 0.1 : 0.0}]
-
+# The input delays count from the mean clock arrival of the port registers. A register clocked after the mean
+# loses that much hold, and the flow, which times each register at its own arrival, repairs that against the
+# general hold margin.
 source /opt/signoff/sdc.tcl
 set core_ports [at_mean_arrival clk_core]
 set cfg_ports [at_mean_arrival clk_cfg]
 
 # range FFT
 set fft_inputs [get_ports {fft_valid fft_data* fft_sof fft_eoc}]
-set_input_delay {*}$core_ports -max [expr {$fft_budget + $neighbour_late}] $fft_inputs
+set_input_delay {*}$core_ports -max [expr {$fft_budget + $neighbour_late_max}] $fft_inputs
 set_input_delay {*}$core_ports -min 0.0 $fft_inputs
-set_input_delay {*}$core_ports -min [expr {0.0 - $port_hold_margin}] [get_ports fft_data*]
 set_output_delay {*}$core_ports -max $fft_budget [get_ports fft_ready]
-set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late}] [get_ports fft_ready]
+set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late_min}] [get_ports fft_ready]
 
 # Doppler engine
 set dop_inputs [get_ports {dop_req_valid dop_req_bin* dop_req_release dop_ready}]
 set dop_outputs [get_ports {dop_req_ready dop_valid dop_data* dop_last}]
-set_input_delay {*}$core_ports -max [expr {$dop_budget + $neighbour_late}] $dop_inputs
+set_input_delay {*}$core_ports -max [expr {$dop_budget + $neighbour_late_max}] $dop_inputs
 set_input_delay {*}$core_ports -min 0.0 $dop_inputs
-set_input_delay {*}$core_ports -min [expr {0.0 - $port_hold_margin}] [get_ports dop_req_bin*]
 set_output_delay {*}$core_ports -max $dop_budget $dop_outputs
-set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late}] $dop_outputs
+set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late_min}] $dop_outputs
 
 # register port
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]

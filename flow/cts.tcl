@@ -54,6 +54,8 @@ read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the tree before any repair, for the reads of hold paths by class (scripts/hold_classes.tcl)
+write_db $build/7_tree.odb
 report_corners
 
 # timing repair at both corners

@@ -34,13 +34,15 @@ proc clock_source {net} {
   return ""
 }
 
-# flops by clock domain, each as {instance x y}
+# flops by clock domain, each as {instance x y branch}, where the branch is the net at its clock pin: the output
+# of its clock gate, or the clock's own net for flops without a gate
 set domains {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
-  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [clock_source $clock_net]
   if {$clock eq ""} { error "scan: no clock port found for [$inst getName]" }
-  dict lappend domains $clock [list $inst {*}[center_of [$inst getBBox]]]
+  dict lappend domains $clock [list $inst {*}[center_of [$inst getBBox]] [$clock_net getName]]
 }
 dict for {clock flops} $domains {
   if {![dict exists $scan_chains $clock]} { error "scan: [llength $flops] flops on $clock, which has no chains" }
@@ -187,8 +189,13 @@ dict for {clock flops} $domains {
     lassign [port_place test_scan_out\[$bit\]] x y
     set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
     lappend swept [drive_port test_scan_out\[$bit\] $net $last_x $last_y]
-    puts [format "scan: chain %d on %s, %d flops, %.0f um, ends on %s" $bit $clock [llength $chain] $length \
-      [[lindex $chain end 0] getName]]
+    # shift paths between two clock branches (two gates' trees, or a gate's and the free one), for the records
+    set crossings 0
+    foreach previous [lrange $chain 0 end-1] flop [lrange $chain 1 end] {
+      if {[lindex $previous 3] ne [lindex $flop 3]} { incr crossings }
+    }
+    puts [format "scan: chain %d on %s, %d flops, %.0f um, %d crossings between clock branches, ends on %s" $bit \
+      $clock [llength $chain] $length $crossings [[lindex $chain end 0] getName]]
   }
 }
 foreach net [lsort -unique $swept] { sweep $net }

@@ -35,7 +35,9 @@ set sync_first_stage {*_sync.stage1*}
 set clock_root_cell sg13g2_buf_16
 set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_diameter 200
-set clock_max_skew 0.3
+# 0 asks the tree builder for no skew on purpose: the partition keeps about 1 ns of setup slack, and a tree
+# built with skew on purpose took 1,364 to 1,635 buffers in trials against 1,099 balanced
+set clock_max_skew 0
 
 # timing repair
 set setup_margin 0.05

@@ -6,7 +6,9 @@
 # edge at its port, an antenna diode goes beside it on the port's net (the net climbs to the upper metals at
 # the die edge with no diffusion on it below them), and the port's net is kept from being buffered again or
 # having its buffer removed; the buffer itself may still be resized. Inputs whose lone buffer already lies
-# within port_buffer_reach of the port keep their placement.
+# within port_buffer_reach of the port keep their placement. The place stage runs this once after the ports are
+# buffered and once after its incremental placement, which may pull a buffer towards its loads; an input that the
+# first pass moved has its diode on the net and is not taken again.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
@@ -30,7 +32,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set diode [odb::dbInst_create $block $diode_master port_antenna_[llength $moved]]
+  set diode [odb::dbInst_create $block $diode_master port_antenna_[string map {[ _ ] {}} [$bterm getName]]]
   set dx [expr {$x == [$core xMin] ? $x + [$master getWidth] : max([$core xMin], $x - [$diode_master getWidth])}]
   $diode setLocation $dx $y
   $diode setPlacementStatus PLACED

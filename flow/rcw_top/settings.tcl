@@ -53,14 +53,16 @@ set clock_max_skew 0.3
 
 # timing repair
 set setup_margin 0.25
-set hold_margin 0.15
+set hold_margin 0.10
 set cap_margin 20
 set slew_margin 10
 
 # routing
 # Shares of each layer's tracks held back from global routing, and more on the lower layers where cells stand.
 set route_adjustment 0.15
-set pin_reserve {Metal2 0.65 Metal3 0.5}
+# At the top, Metal3 keeps 0.4: with 0.5 the spine's east half overflowed at global routing (T13) once the
+# placement stopped adding its own buffers.
+set pin_reserve {Metal2 0.65 Metal3 0.4}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
@@ -74,6 +76,6 @@ set wide_spacing {TopMetal1 {2.5 5.0} TopMetal2 {2.5 5.0}}
 
 # timing ECO on the routed layout, against the corners' scaled wire loads (eco.tcl)
 set eco_setup_margin 0.30
-set eco_hold_margin 0.03
+set eco_hold_margin 0.06
 set eco_cap_margin 5
 set eco_slew_margin 5

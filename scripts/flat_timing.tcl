@@ -18,6 +18,7 @@ proc finish {line} {
   set verdict [expr {[llength $::faults] ? "FAIL" : "PASS"}]
   set file [open $::result w]
   puts $file "$line $verdict"
+  if {[info exists ::library_source]} { puts $file "  libraries: $::library_source" }
   if {[info exists ::port_slacks]} { puts $file "  ports: [join $::port_slacks {, }]" }
   foreach fault $::faults { puts $file "  $fault" }
   close $file
@@ -26,17 +27,27 @@ proc finish {line} {
 }
 
 # inputs
+# The signed figures read the platform's cell and memory libraries, the ones that the flow and the sign-off command
+# read (FLAT_LIBRARIES=platform, the default). FLAT_LIBRARIES=kit reads the kit's own copies instead, a later
+# revision of the cell library, as a cross-check.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
-set libraries [dict get {
+set library_source [expr {[info exists ::env(FLAT_LIBRARIES)] ? $::env(FLAT_LIBRARIES) : "platform"}]
+set library_names [dict get {
   slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib}
   typical {sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib}
   fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib}
 } $corner]
+switch $library_source {
+  platform { set libraries [lmap name $library_names { string cat $platform/lib/ [file tail $name] }] }
+  kit { set libraries [lmap name $library_names { string cat $kit/ $name }] }
+  default { fail "FLAT_LIBRARIES is $library_source, not platform or kit"; set libraries {} }
+}
+puts "flat: libraries from the $library_source: [join $libraries {, }]"
 set corner_name [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set inputs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram.lef \
-  {*}[lmap library $libraries { string cat $kit/ $library }] \
+  {*}$libraries \
   $::env(FLAT_TOP_NETLIST) $::env(FLAT_PART_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_SPEF) \
   constraints/rcw_top_$mode.sdc]
 foreach input $inputs {
@@ -73,7 +84,7 @@ if {![scaled_spef $::env(FLAT_PART_SPEF) $part_spef $cap_scale]} { fail "no C_UN
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram.lef
-foreach library $libraries { read_liberty $kit/$library }
+foreach library $libraries { read_liberty $library }
 read_verilog $::env(FLAT_PART_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier rcw_top

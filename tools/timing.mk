@@ -31,7 +31,7 @@ echo "FLAT $$status" | tee $(1)/verdict; \
 test $$status = PASS
 endef
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-kit flat-timing-bad
 
 flat-timing:
 	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
@@ -41,6 +41,14 @@ flat-timing:
 	  $(call flat_session,$${mode},$${corner},$(FLAT_DIR),); \
 	done; done
 	@$(call flat_verdict,$(FLAT_DIR),$(FLAT_MODES),$(FLAT_CORNERS))
+
+# cross-check on the kit's later revision of the cell library; not a signed figure
+flat-timing-kit:
+	rm -rf $(FLAT_DIR)_kit && mkdir -p $(FLAT_DIR)_kit
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call flat_session,$${mode},$${corner},$(FLAT_DIR)_kit,FLAT_LIBRARIES=kit); \
+	done; done
+	@$(call flat_verdict,$(FLAT_DIR)_kit,$(FLAT_MODES),$(FLAT_CORNERS))
 
 # the check must fail with an insertion limit below the tree, and with a partition SPEF that does not exist
 flat-timing-bad:

@@ -66,8 +66,21 @@ proc split_flops {flops count axes} {
     [split_flops [lrange $sorted $cut end] [expr {$count - $lower}] $axes]
 }
 
-# nearest neighbour from the flop closest to the chain's input
-proc order_chain {flops x y} {
+# compact clusters: the flops halved across the longer side of their spread until a part holds eight flops or
+# fewer and spans no more than the given width (um) on either side
+proc bisect_flops {flops span} {
+  set xs [lmap flop $flops { lindex $flop 1 }]
+  set ys [lmap flop $flops { lindex $flop 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $flops] <= 8 && max($width, $height) <= $span} { return [list $flops] }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $flops]
+  set cut [expr {[llength $sorted] / 2}]
+  concat [bisect_flops [lrange $sorted 0 $cut-1] $span] [bisect_flops [lrange $sorted $cut end] $span]
+}
+
+# nearest neighbour through a list of flops from a point; returns the order and the last point
+proc nearest_path {flops x y} {
   set order {}
   while {[llength $flops]} {
     set best 0
@@ -85,6 +98,43 @@ proc order_chain {flops x y} {
     lappend order $flop
     lassign $flop inst x y
     set flops [lreplace $flops $best $best]
+  }
+  list $order $x $y
+}
+
+# A shift path between two clock branches (the trees behind two clock gates, or a gate's tree and the free one)
+# keeps the 5% derates on the clock paths below the point where the branches part, since only the common path is
+# credited back, and routing changes the branches' balance. In release 1.1 nearly every shift path in the
+# response buffer crossed between its entries' gates, and the hold repair padded about 3,000 of them. So the
+# flops of each branch are cut into compact clusters of up to eight, the size of the tree's leaves, within
+# scan_cluster_span, and the chain takes one cluster whole before it moves to the nearest next one. Where a
+# branch's flops lie close together, the chain crosses between branches at most once in eight flops; where they
+# are scattered it crosses more, and wires stay short.
+proc order_chain {flops x y} {
+  set branches {}
+  foreach flop $flops { dict lappend branches [lindex $flop 3] $flop }
+  set clusters {}
+  dict for {branch members} $branches {
+    lappend clusters {*}[bisect_flops $members $::scan_cluster_span]
+  }
+  set order {}
+  while {[llength $clusters]} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach cluster $clusters {
+      foreach flop $cluster {
+        set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    lassign [nearest_path [lindex $clusters $best] $x $y] path x y
+    lappend order {*}$path
+    set clusters [lreplace $clusters $best $best]
   }
   return $order
 }
@@ -189,7 +239,6 @@ dict for {clock flops} $domains {
     lassign [port_place test_scan_out\[$bit\]] x y
     set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
     lappend swept [drive_port test_scan_out\[$bit\] $net $last_x $last_y]
-    # shift paths between two clock branches (two gates' trees, or a gate's and the free one), for the records
     set crossings 0
     foreach previous [lrange $chain 0 end-1] flop [lrange $chain 1 end] {
       if {[lindex $previous 3] ne [lindex $flop 3]} { incr crossings }

@@ -29,6 +29,8 @@ set place_density 0.60
 # scan: chain ports of each clock as the first and last bit of test_scan_in, and the axes that cut the flops into chains
 set scan_chains {clk_core {0 15}}
 set scan_cut {x y}
+# largest span (um) of a cluster of one clock branch's flops that a chain takes whole (stitch.tcl)
+set scan_cluster_span 60.0
 set sync_first_stage {*_sync.stage1*}
 
 # clock tree

@@ -41,6 +41,8 @@ set port_buffer_reach 300.0
 # The chains run along the spine from the west edge to the east edge, so the flops are cut into strips across it.
 set scan_chains {clk_core {64 94} clk_cfg {95 95}}
 set scan_cut {y}
+# largest span (um) of a cluster of one clock branch's flops that a chain takes whole (stitch.tcl)
+set scan_cluster_span 60.0
 set sync_first_stage {*_sync.stage1*}
 
 # clock tree

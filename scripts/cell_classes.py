@@ -98,6 +98,7 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--ports', nargs='*', default=['test_scan_en'])
+    parser.add_argument('--roots', type=int, default=0, help='also list the drivers with the most repair buffers')
     args = parser.parse_args()
 
     directions = read_lef_directions(args.lef)
@@ -191,6 +192,7 @@ def main():
         return found
 
     counts = collections.Counter()
+    roots = collections.Counter()
     masters = collections.Counter()
     blocks = collections.Counter()
     for name, master in components:
@@ -228,6 +230,8 @@ def main():
                 cls = f'{source} tree' if source in args.ports else 'repair buffer'
             else:
                 cls = 'repair buffer'
+            if cls == 'repair buffer':
+                roots[f'{root} ({root_master})'] += 1
         else:
             cls = 'logic'
         counts[cls] += 1
@@ -239,6 +243,10 @@ def main():
     for cls, n in sorted(counts.items(), key=lambda item: (item[0].startswith('hold'), -item[1])):
         print(f'{cls:48s} {n:7d}')
     print(f'{"hold repair, all":48s} {hold:7d}')
+    if args.roots:
+        print(f'drivers with the most repair buffers, the {args.roots} most:')
+        for root, n in roots.most_common(args.roots):
+            print(f'  {root:60s} {n:5d}')
     print('cells by kind, the twenty most:')
     for master, n in masters.most_common(20):
         print(f'  {master:32s} {n:7d}')

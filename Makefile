@@ -100,10 +100,15 @@ $(PART)/route.sum: $(PART)/7_cts.odb constraints/rcw_part.sdc flow/route.tcl flo
 $(PART)/8_route.odb: $(PART)/route.sum $(PART)/7_cts.odb
 	$(call layout,flow/route.tcl,$(PART)/logs/8_route.log,$(PART_STEP))
 
-$(PART)/finish.sum: $(PART)/8_route.odb constraints/rcw_part.sdc flow/finish.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+$(PART)/eco.sum: $(PART)/8_route.odb constraints/rcw_part.sdc flow/eco.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)
-$(PART)/final.odb: $(PART)/finish.sum $(PART)/8_route.odb
-	$(call layout,flow/finish.tcl,$(PART)/logs/9_finish.log,$(PART_STEP))
+$(PART)/8_eco.odb: $(PART)/eco.sum
+	$(call layout,flow/eco.tcl,$(PART)/logs/8_eco.log,$(PART_STEP))
+
+$(PART)/finish.sum: $(PART)/8_eco.odb constraints/rcw_part.sdc flow/finish.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(PART)/final.odb: $(PART)/finish.sum $(PART)/8_eco.odb
+	$(call layout,flow/finish.tcl,$(PART)/logs/9_finish.log,$(PART_STEP) FLOW_ROUTED=8_eco)
 $(PART)/final.gds: $(PART)/final.odb flow/merge_gds.py
 	$(call merge_gds,$(PART)/final.def,$@,$(PART)/logs/9_gds.log,$(KIT_LEFS),$(KIT_GDS))
 

@@ -55,3 +55,10 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 # layers whose supply wires above a width (um) need more space (um) to signal wires than the LEF gives
 set wide_spacing {}
+
+# timing ECO on the routed layout, against the corners' scaled wire loads (eco.tcl): the detailed routes left a
+# memory data input at +0.036 ns of hold and one net over the capacitance limit at sign-off (T22)
+set eco_setup_margin 0.30
+set eco_hold_margin 0.06
+set eco_cap_margin 5
+set eco_slew_margin 5

@@ -60,8 +60,9 @@ report_corners
 
 # timing repair at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# -skip_last_gasp: no change of the clock tree for setup; the tree stays as built and balanced
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

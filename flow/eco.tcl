@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_last_gasp
+repair_hold $eco_hold_margin -skip_cell_moves -skip_last_gasp
 
 # only new and resized cells move in legalization
 set changed {}

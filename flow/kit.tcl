@@ -78,3 +78,22 @@ proc report_corners {} {
     }
   }
 }
+
+# hold repair against a margin
+# The repair pads ends that meet its margin narrowly for coupling and variation as well, which no sign-off check
+# asks for (about 300 to 800 cells at the top's ECO, 120 at the partition's). So the margin goes into the clocks'
+# hold uncertainty for the repair, the constraints' own uncertainty plus the margin, and the repair aims just under
+# zero, where it pads nothing beyond that.
+proc repair_hold {margin args} {
+  global design
+  set file [open constraints/$design.sdc]
+  set text [read $file]
+  close $file
+  if {![regexp {set_clock_uncertainty -hold ([0-9.]+)} $text -> base]} {
+    error "repair_hold: no hold uncertainty in constraints/$design.sdc"
+  }
+  set clocks [all_clocks]
+  set_clock_uncertainty -hold [expr {$base + $margin}] $clocks
+  repair_timing -hold -hold_margin -0.001 {*}$args
+  set_clock_uncertainty -hold $base $clocks
+}

@@ -76,8 +76,9 @@ report_corners
 # repair on global routes
 # Extracted wires load the drivers more than the global routes foretell, so the limits keep a margin.
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# -skip_last_gasp: no change of the clock tree for setup; the tree stays as built and balanced
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_hold $hold_margin
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement

@@ -45,6 +45,8 @@ proc tie_constants {fanout} {
       lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     if {![llength $loads]} continue
+    # a tie cell that already serves one cluster stays
+    if {[llength $loads] <= $fanout && [string match tie_* [$tie getName]]} continue
     incr loads_total [llength $loads]
     set master [$tie getMaster]
     set pin [[$output getMTerm] getName]
@@ -57,6 +59,7 @@ proc tie_constants {fanout} {
         set y [expr {$y + [lindex $load 2]}]
       }
       set name tie_[incr made]
+      while {[$block findInst $name] ne "NULL"} { set name tie_[incr made] }
       set cell [odb::dbInst_create $block $master $name]
       set cluster_net [odb::dbNet_create $block ${name}_net]
       [$cell findITerm $pin] connect $cluster_net
@@ -76,5 +79,8 @@ proc tie_constants {fanout} {
   return $made
 }
 
-tie_constants $tie_fanout
-set_opt_config -keep_tie_cells 1
+# tie_clusters 0 leaves the constants to the repairs, as up to release 1.1 (trials T28 and T29)
+if {![info exists tie_clusters] || $tie_clusters} {
+  tie_constants $tie_fanout
+  set_opt_config -keep_tie_cells 1
+}

@@ -13,11 +13,32 @@ proc place_diode {net x y} {
   incr diodes
 }
 
+# A net whose pins all lie within antenna_reach (um) of each other cannot carry enough metal on one layer to
+# reach the antenna ratio, and gets none.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] { return Inf }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1e3}
+}
+
+set short_nets 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rcw_part"} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    if {[net_span $net] < $antenna_reach} { incr short_nets; continue }
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       if {$found} { place_diode $net $x $y }
@@ -30,6 +51,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "route: $diodes antenna diodes beside the partitions"
+puts "route: $diodes antenna diodes beside the partitions; $short_nets partition pins on nets shorter than $antenna_reach um get none"
 global_connect
 detailed_placement

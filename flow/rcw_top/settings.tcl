@@ -34,6 +34,8 @@ set bus_spacing 5.0
 
 # placement
 set place_density 0.65
+# a second global placement with the placer's own repair, on the clustered ties (global_place.tcl)
+set place_with_repair 1
 # an input's lone buffer further than this from its port (um) moves to the port (ports.tcl)
 set port_buffer_reach 300.0
 
@@ -41,8 +43,10 @@ set port_buffer_reach 300.0
 # The chains run along the spine from the west edge to the east edge, so the flops are cut into strips across it.
 set scan_chains {clk_core {64 94} clk_cfg {95 95}}
 set scan_cut {y}
-# largest span (um) of a cluster of one clock branch's flops that a chain takes whole (stitch.tcl)
-set scan_cluster_span 60.0
+# largest span (um) of a cluster of one clock branch's flops that a chain takes whole (stitch.tcl); 0 is the plain
+# nearest-neighbour order: clusters of 60 um doubled the top's chain wire (343 mm against 181 mm in T22) in the
+# spine that the routes already fill
+set scan_cluster_span 0.0
 set sync_first_stage {*_sync.stage1*}
 
 # clock tree
@@ -67,6 +71,8 @@ set route_adjustment 0.15
 set pin_reserve {Metal2 0.65 Metal3 0.4}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
+# partition pins on nets whose pins lie within this span (um) get no antenna diode (antennas.tcl)
+set antenna_reach 60.0
 
 # clock latency of the plan at the top's registers, reached by a chain at the clock pin
 set clock_root_port clk_core

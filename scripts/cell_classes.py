@@ -8,7 +8,8 @@ counted, as the sign-off command's placed_cells does not count them. Classes:
   register          flip-flops, latches and clock gates
   clock tree        buffers and inverters of the clock nets (clkbuf*, clkload*, clock_delay*)
   hold repair       cells named hold*, split by the pin that their chain ends at (SCD, D, output port,
-                    partition or memory pin) and by the module of the register there
+                    partition or memory pin) and by the module of the register there; a chain that ends at a
+                    scan input and at a functional pin counts as functional
   tie               tie-high and tie-low cells
   constant tree     buffers and inverters whose chain starts at a tie cell
   port buffer       the buffers that the flow puts at each port (input*, output*)
@@ -206,7 +207,10 @@ def main():
         masters[master] += 1
         if name.startswith('hold'):
             ends = ends_of(name)
-            kinds = collections.Counter(ends)
+            # A chain that reaches a scan input and a functional pin (a port, a data input) was padded for the
+            # functional one, since the shift path rides along on the same net: it counts there.
+            functional = [end for end in ends if end[0] != 'SCD']
+            kinds = collections.Counter(functional or ends)
             kind, module = kinds.most_common(1)[0][0] if kinds else ('?', '?')
             cls = f'hold repair: {kind} {module}'
         elif re.match(r'sg13g2_(s?df|dll|dlh|slgcp|lgcp)', master):

@@ -78,7 +78,9 @@ report_corners
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 # -skip_last_gasp: no change of the clock tree for setup; the tree stays as built and balanced
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_hold $hold_margin
+# A level may ask less of hold on global routes (route_hold_margin) and leave the rest to the ECO stage, which
+# judges the extracted wires at the corners' RC.
+repair_hold [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement

@@ -60,6 +60,9 @@ set clock_max_skew 0.3
 # timing repair
 set setup_margin 0.25
 set hold_margin 0.10
+# On global routes the top's clock trunks read heavier than they extract, and a repair to 0.10 ns there added 449
+# hold cells (T33); to 0.05 ns it adds about 40 and the ECO stage holds 0.06 ns on the extracted wires (T35).
+set route_hold_margin 0.05
 set cap_margin 20
 set slew_margin 10
 
@@ -71,8 +74,10 @@ set route_adjustment 0.15
 set pin_reserve {Metal2 0.65 Metal3 0.4}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-# partition pins on nets whose pins lie within this span (um) get no antenna diode (antennas.tcl)
-set antenna_reach 60.0
+# partition pins on nets whose pins lie within this span (um) get no antenna diode (antennas.tcl): 100 um of wire of
+# the least width on one layer (0.2 um) has 20 um2 of metal against 0.18 um2 of gate of a partition's input buffer
+# (sg13g2_buf_1), a ratio of 110 against the limit of 200; the strict antenna deck judges the result (A4)
+set antenna_reach 100.0
 
 # clock latency of the plan at the top's registers, reached by a chain at the clock pin
 set clock_root_port clk_core

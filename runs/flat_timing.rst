@@ -12,13 +12,15 @@ fast corner (1.32 V, -40 C, min RC) with propagated clocks and 5% derates. Each
 mode and corner runs in a session of its own, so that the reference pins of
 the port delays are picked on that corner's tree.
 
-The session reads the cell and memory Liberty files of the installed kit
-(its ``libs.ref``), whose cell library is revision 0.1.4 of 4 November
-2025. The flow and the sign-off command read the flow platform's copies,
-revision 0.1.3 of 13 June 2025 (the memory views differ only in how one
-number is written). On the worst flat path of T9 the kit's revision gave
-3.6% more data delay than the platform's, so the flat figures are the more
-pessimistic of the two.
+Since release 1.2 the session reads the flow platform's cell and memory
+Liberty files, the ones that the flow and the sign-off command read (cell
+library revision 0.1.3 of 13 June 2025), and its figures are the signed
+ones. ``make flat-timing-kit`` runs the same sessions on the installed kit's
+own copies (its ``libs.ref``, cell library revision 0.1.4 of 4 November
+2025) as a cross-check. Up to release 1.1 the flat timing read only the
+kit's copies; on the worst flat path of T9 that revision gave 3.6% more data
+delay than the platform's. The record F2 gives release 1.1's layouts on the
+platform's libraries.
 
 The flow extracts one nominal SPEF per level. The corner's RC is made from
 it by scaling every capacitance by 1.12 (max RC) or 0.88 (min RC), which is
@@ -350,3 +352,112 @@ the ``fft_`` inputs, among them ``fft_sof``, whose path to
 +0.308 ns after the ECO stage. The
 insertion delay at the slow corner, 5.023 ns, leaves 0.077 ns to the
 limit; the closure record says where the 0.23 ns over T4d comes from.
+
+Release 1.1 on the platform's libraries (F2)
+--------------------------------------------
+
+F2 ran ``make flat-timing`` with the platform's libraries on release 1.1's
+layouts, rebuilt at the start of release 1.2's work from release 1.1's flow
+with only a database save added at the tree stage (the placed counts equal
+R2's). These are release 1.1's figures on the libraries that the sign-off
+command reads, for the comparison with release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Into setup / hold
+     - Out setup / hold
+     - Insertion
+     - Skew
+   * - func, mbist, slow
+     - +0.324
+     - +0.260
+     - 0.685 / 0.665
+     - 1.159 / 0.572
+     - 4.978
+     - 0.498
+   * - func, mbist, typical
+     - +2.177
+     - +0.157
+     - 2.735 / 0.330
+     - 2.984 / 0.328
+     - 3.133
+     - 0.320
+   * - func, mbist, fast
+     - +3.212
+     - +0.090
+     - 3.856 / 0.158
+     - 3.975 / 0.189
+     - 2.098
+     - 0.199
+   * - shift, slow, typical, fast
+     - +1.475, +4.902, +6.462
+     - as func
+     - 
+     - 
+     - as func
+     - as func
+
+Against R2's figures on the kit's libraries, setup at the slow corner reads
+0.049 ns better, hold at the fast corner 0.018 ns better and the insertion
+0.045 ns shorter.
+
+Release run R3 and the cross-check on the kit's libraries (F3)
+--------------------------------------------------------------
+
+R3 (a clean clone of ``d51f6f948851dc901055da7108486e2259986047``, layouts
+T35 and T33's partition) ran the check with the platform's libraries, the
+signed figures. All passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Into setup / hold
+     - Out setup / hold
+     - Insertion
+     - Skew
+   * - func, mbist, slow
+     - +0.469
+     - +0.197
+     - 1.255 / 0.830
+     - 0.988 / 0.393
+     - 4.744
+     - 0.305
+   * - func, mbist, typical
+     - +2.199
+     - +0.110
+     - 3.041 / 0.467
+     - 2.864 / 0.237
+     - 2.949
+     - 0.193
+   * - func, mbist, fast
+     - +3.178
+     - +0.074
+     - 4.008 / 0.251
+     - 3.910 / 0.140
+     - 1.959
+     - 0.121
+   * - shift, slow, typical, fast
+     - +0.877, +4.356, +6.276
+     - as func
+     - 
+     - 
+     - as func
+     - as func
+
+The worst setup at the slow corner is the input class ``fft_`` (+0.469 ns).
+
+F3 ran ``make flat-timing-kit`` in R3's clone on the same netlists and SPEF
+files, with the kit's cell library revision 0.1.4. It passed as well, but
+with less setup: +0.230 ns at the slow corner (``fft_`` inputs +0.256 ns,
+``dop_`` inputs +0.288 ns), hold +0.061 ns at the fast corner, insertion
+4.786 ns and skew 0.316 ns. The 0.24 ns between the two revisions on the
+worst path is far more than the 0.049 ns of release 1.1's layouts (F2
+against R2); the path itself was not read. The signed figures are those
+on the libraries that the sign-off command reads.

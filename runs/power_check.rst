@@ -291,6 +291,24 @@ the limit (VDD) and 21.69% (VSS). ``POWER PASS``. The top's maps of R2 are
 ``doc/images/ir_top_vss_current.png``; the partition's maps are unchanged.
 The taps' currents of R2 are in the Integration document, section Supply.
 
+Release run R3
+~~~~~~~~~~~~~~
+
+R3 (a clean clone of ``d51f6f948851dc901055da7108486e2259986047``, layouts
+T35 and T33's partition) ran the check after its whole sign-off runs. The
+partition drew 16.02 mW at the workload (20.02 mW at 1.25 times) and
+dropped 0.526 mV (VDD) and 0.630 mV (VSS) at 1.25 times; its worst current
+density is 9.18% of the limit (VSS Metal1). The top with its partitions
+drew 83.94 mW (69.95 mA a rail) and dropped 3.300 mV (VDD) and 2.862 mV
+(VSS) at 1.25 times. The whole chip at 1.25 times: VDD 3.300 + 0.526 =
+3.826 mV (0.319%), VSS 2.862 + 0.630 = 3.492 mV (0.291%), against 2.0%. The
+worst current density is a Metal5 pin of a partition as the top sees it,
+30.59% of the limit (VDD) and 22.03% (VSS). ``POWER PASS``. The maps of R3
+replace those named above: ``doc/images/ir_part_vdd.png``,
+``doc/images/ir_part_vss.png``, ``doc/images/ir_part_vdd_current.png``,
+``doc/images/ir_part_vss_current.png`` and the four ``ir_top`` maps. The
+taps' currents of R3 are in the Integration document, section Supply.
+
 Not checked
 -----------
 
@@ -298,7 +316,7 @@ Not checked
   configuration feeds the western column's landings.
 - The top's analysis draws each partition's load at one node on each of its
   Metal5 pins, on the partition's centre line (x = 3229.92 µm for
-  ``u_part3``), so the top's Metal5 figures (30.1% and 21.7%) are that
+  ``u_part3``), so the top's Metal5 figures (30.6% and 22.0% in R3) are that
   model's. The current that the cells draw along the pins is I1's.
 - Cell pin connections are judged at the narrower side of the cell's pin
   shape, and a via array's current is assumed to split evenly between its

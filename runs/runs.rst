@@ -462,3 +462,184 @@ runs are in the files named in the last column.
      - 0 counted (9 min-area markers inside the partitions' outlines)
      - drc PASS, 862 rules, 2,272 s
      - closure.rst
+   * - F2
+     - both
+     - make flat-timing with the platform's libraries on release 1.1's layouts, rebuilt at the start of release 1.2's work
+     - flat +0.324
+     - 0
+     - flat +0.090
+     - 
+     - 
+     - FLAT PASS; insertion 4.978 ns, skew 0.498 ns (slow)
+     - flat_timing.rst
+   * - T11
+     - both
+     - first placement without the placer's repair, one tie cell a load, top hold margin 0.10 ns, neighbour offsets split by side
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 21,833, top 29,340 placed cells; tree skew on purpose in the partition (1,635 buffers)
+     - closure.rst
+   * - T12
+     - top
+     - chains by clock-branch clusters (whole branches; clusters within 60 µm)
+     - 
+     - 
+     - 
+     - overflow, stopped
+     - 
+     - chain wire 679 mm and 356 mm against 181 mm; the spine did not route
+     - closure.rst
+   * - T14
+     - both
+     - tie clusters, synthesis buffers removed, partition tree without skew on purpose, top Metal3 reserve 0.4
+     - 
+     - 
+     - 
+     - 1,278 (top)
+     - 
+     - partition 21,029, top 29,715 placed cells (commit 9f85027)
+     - closure.rst
+   * - T18
+     - top
+     - T14 without the clock root's delay chain
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29,155 placed cells, 2,357 hold cells against 2,727
+     - closure.rst
+   * - T22
+     - both
+     - T14 with chains by clock-branch clusters within 60 µm (commit 633dfa2)
+     - +0.708, +0.494
+     - 0
+     - +0.036, +0.094
+     - 
+     - 
+     - sign-off command, slack and electrical only: partition hold under the goal and one net at 393 fF; top nets up to 431 fF (FAIL)
+     - closure.rst
+   * - T23
+     - both
+     - T22 with the ECO stage in the partition (commit 7bd13a9)
+     - +0.706, +0.437
+     - 0
+     - +0.103, +0.101
+     - 1,471 (top)
+     - 
+     - partition passes; top nets up to 538 fF over the partitions (FAIL)
+     - closure.rst
+   * - T28
+     - top
+     - two placements at the top, the tie tree, plain chains, Metal3 reserve 0.4
+     - +0.362
+     - 0
+     - +0.081
+     - 
+     - 
+     - slack and electrical pass; 30,355 placed cells
+     - closure.rst
+   * - T31
+     - top
+     - T28 with the ties clustered
+     - +0.386
+     - 0
+     - +0.101
+     - 536
+     - 
+     - slack and electrical pass; 29,715 placed cells
+     - closure.rst
+   * - T33
+     - both
+     - T31 with no clock-tree change in setup repair and no antenna diode on partition nets within 60 µm; hold repair without padding at both levels (release 1.2's partition)
+     - +0.698, +0.447; flat +0.435
+     - 0
+     - +0.085, +0.106; flat +0.074
+     - 
+     - 
+     - slack and electrical pass; 21,215 and 29,343 placed cells; flat insertion 4.732 ns, skew 0.304 ns
+     - closure.rst, flat_timing.rst
+   * - T34
+     - both
+     - T33 with the chains stitched behind the tree, by its leaves
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21,228 and 30,110 placed cells, 1,503 shift hold cells; not kept
+     - closure.rst
+   * - T35
+     - top
+     - T33 with hold repaired to 0.05 ns on global routes and no antenna diode on partition nets within 100 µm (release 1.2's top)
+     - +0.483
+     - 0
+     - +0.103
+     - 
+     - 
+     - slack and electrical pass; 28,372 placed cells, 37 hold cells on global routes
+     - closure.rst
+   * - R3
+     - both
+     - release run: make signoff in a clean clone of d51f6f9 (T35, T33's partition)
+     - +0.698, +0.483; flat +0.469
+     - 0
+     - +0.085, +0.103; flat +0.074
+     - 
+     - 0
+     - SIGNOFF PASS at both levels, whole and --release; own checks pass; 21,215 and 28,372 placed cells
+     - closure.rst, release_r3.txt
+   * - T36
+     - partition
+     - R3's partition with hold margins 0.08 ns behind the tree and 0.05 ns on global routes
+     - +0.556
+     - 0
+     - +0.087
+     - 
+     - 
+     - 21,085 placed cells, 15.988 mW; not kept
+     - closure.rst
+   * - T37
+     - partition
+     - R3's partition with a second placement with the placer's own repair
+     - +0.558
+     - 0
+     - +0.095
+     - 
+     - 
+     - 21,288 placed cells, 15.949 mW; not kept
+     - closure.rst
+   * - A4
+     - top
+     - strict antenna deck on R3's GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 markers
+     - ANTENNA PASS, 29 rules, 995 s
+     - closure.rst
+
+   * - H3
+     - both
+     - make handoff after R3, in the same clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 40 files; Liberty check 0.010 ns, pass
+     - closure.rst, release_r3_liberty.txt
+   * - F3
+     - both
+     - make flat-timing-kit in R3's clone: the kit's cell library revision 0.1.4, as a cross-check
+     - flat +0.230
+     - 0
+     - flat +0.061
+     - 
+     - 
+     - FLAT PASS; insertion 4.786 ns, skew 0.316 ns (slow); setup 0.24 ns under the signed figure
+     - flat_timing.rst

@@ -569,10 +569,15 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop is scan-replaced after the floorplan, and the chains are
-stitched by location after the first global placement. A chain holds flops
-of one clock domain, at most about 500. It never ends on the first stage of
-a synchronizer, because that flop would then drive the scan output as well
-as its second stage.
+stitched by location after global placement. A chain holds flops of one
+clock domain, at most about 500. It never ends on the first stage of a
+synchronizer, because that flop would then drive the scan output as well
+as its second stage. In the partition a chain takes the flops of each clock
+branch (the tree of one clock gate, or the clock's free tree) in compact
+clusters of up to eight within 60 µm before it moves to the nearest next
+cluster, so that few shift paths cross between two gates' trees; at the
+top, whose spine has no routing to spare for the longer chain wires, the
+chains keep the plain nearest-neighbour order (section Cells by class).
 
 .. list-table::
    :header-rows: 1
@@ -630,21 +635,242 @@ port's net is kept from further buffering. The other inputs' first cells
 lie within about 260 µm of their ports and stay where they are. In the
 final layout of T10 the farthest first cell of any input lies 347 µm from
 its pin (``test_scan_in[31]``), after legalization and the later repairs.
+In release 1.2's layout (R3) the lone buffers of 39 inputs lay beyond the
+300 µm after the second placement and moved to their ports with a diode
+each; the farthest first cell of any input lies 185 µm from its pin
+(``cfg_wdata[0]``).
 
-Timing ECO at the top
-~~~~~~~~~~~~~~~~~~~~~
+Timing ECO on the routed layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow's repairs work on nominal RC; the sign-off corners scale every
-capacitance by 1.12 (slow) and 0.88 (fast), and the flat timing of the
-hierarchy also reads the kit's later revision of the cell library (see the
-flat timing record in runs/). After detailed routing the top therefore has
-an ECO stage (``flow/eco.tcl``): it extracts the routed layout, reads a
-scaled copy at each corner, repairs capacitance and slew with 5% in hand,
-setup to 0.30 ns and hold to 0.03 ns without moving placed cells, legalizes
-the new and resized cells only, and routes the nets whose pins changed. The
-0.30 ns is the gap measured between this view and the flat timing on the
-worst flat path of T9 (0.215 ns) with some room. The partition has no such
-stage; its sign-off and flat margins did not need one.
+capacitance by 1.12 (slow) and 0.88 (fast). After detailed routing both
+levels therefore have an ECO stage (``flow/eco.tcl``): it extracts the
+routed layout, reads a scaled copy at each corner, repairs capacitance and
+slew with 5% in hand, setup to 0.30 ns and hold to 0.06 ns (as margin in
+the clocks' uncertainty, without padding) without moving placed cells,
+legalizes the new and resized cells only, and routes the nets whose pins
+changed. The 0.30 ns is the gap measured between this view and the flat
+timing on the worst flat path of T9 (0.215 ns) with some room; the 0.06 ns
+leaves 0.01 ns over the goal of +0.05 ns. The partition got the stage in
+release 1.2: without it, its detailed routes left a memory data input at
++0.036 ns of hold and one net at 393 fF against the 300 fF limit at
+sign-off (T22).
+
+Cells by class
+--------------
+
+``scripts/cell_classes.py`` sorts a layout's placed cells, as the sign-off
+command's ``placed_cells`` counts them (without fill, banks and partitions),
+into classes from the final DEF and netlist; ``scripts/hold_classes.tcl``
+sorts the hold paths of a stage's database by the pin that they end at and
+the module of its register. A chain of hold cells that reaches a scan input
+and a functional pin counts as functional. Release 1.1's figures come from
+its flow rebuilt in a worktree at its records' commit (cfeb9ae), whose
+placed counts equal R2's; release 1.2's from the release run R3. The trials
+are in runs/closure.rst, section Release 1.2.
+
+.. list-table:: Placed cells by class, release 1.1 and release 1.2
+   :header-rows: 1
+
+   * - Class
+     - Partition 1.1
+     - Partition 1.2
+     - Top 1.1
+     - Top 1.2
+   * - registers and clock gates
+     - 5,079
+     - 5,079
+     - 8,939
+     - 8,939
+   * - synthesized logic
+     - 9,193
+     - 9,227
+     - 7,413
+     - 7,441
+   * - fan-out, slew and setup buffers of the repairs
+     - 3,143
+     - 3,146
+     - 4,044
+     - 4,339
+   * - scan-enable tree
+     - 980
+     - 966
+     - 1,589
+     - 1,634
+   * - clock tree
+     - 1,099
+     - 945
+     - 1,531
+     - 1,539
+   * - buffer tree on the constant
+     - 892
+     - 0
+     - 1,390
+     - 0
+   * - tie cells
+     - 517
+     - 1,141
+     - 1
+     - 1,009
+   * - port buffers
+     - 362
+     - 362
+     - 1,024
+     - 1,019
+   * - antenna diodes
+     - 3
+     - 4
+     - 1,537
+     - 1,102
+   * - hold repair on scan shift paths (``SCD``)
+     - 57
+     - 133
+     - 3,231
+     - 672
+   * - hold repair on functional paths and ports
+     - 57
+     - 212
+     - 2,363
+     - 678
+   * - all
+     - 21,382
+     - 21,215
+     - 33,062
+     - 28,372
+
+Causes and what was done
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each class was read at its stage; these are the causes found and the
+changes that release 1.2 keeps.
+
+*Buffer trees on constants.* Synthesis gives each level one tie cell of
+each polarity. The timing-driven global placement ran its own repair and
+kept it: on the single tie net it built a tree of 1,389 buffers at the top
+and 892 in the partition (after which the partition's place stage added
+516 tie cells), and it rebuilt the synthesized buffers as inverters (the
+partition went from 875 to 2,776 ``sg13g2_inv_1`` and from 1,356 to 500
+``sg13g2_buf_2`` in that one step). Now a first placement weights the nets
+by timing and leaves the netlist alone; ``flow/ties.tcl`` then cuts each
+constant's loads by recursive halving into the fewest clusters of eight or
+fewer, each with a tie cell at its centre (687 in a partition for 5,492
+loads, 1,009 at the top for 8,067), and the repairs keep the clusters
+(``set_opt_config -keep_tie_cells``). The repair still gives each memory
+input its own tie cell, 454 more in a partition. No buffer stands on a
+constant. The synthesized inner buffers are removed and the wide nets
+buffered on the placement: at the partition by the place stage's repair, at
+the top by a second placement with the placer's own repair, since the
+top's spine did not route with the buffers added after placement (T13).
+
+*Hold repair on scan shift paths.* A shift path's own hold slack at the
+fast corner is about 0.13 to 0.15 ns: the flop's clock-to-output of about
+0.14 ns against a hold time of about -0.09 ns on ``SCD``, less the
+constraints' 0.05 ns of uncertainty and the 5% derates on the two clock
+paths below the point where they part (the timer credits the common path
+back, 0.158 ns on one path read in full). The top's flow asked 0.15 ns of
+hold slack, so at the tree stage of release 1.1 2,388 of the response
+buffer's 4,102 shift ends fell under it, 4 under 0.10 ns. The top's margin
+is now 0.10 ns, which with the uncertainty leaves 0.05 ns over the sign-off
+goal of +0.05 ns. Nearly every shift path in the response buffer crosses
+between two entries' clock gates (3,736 of 4,171 in T11), and after global
+routing the ends under 0.10 ns were all such crossings. Chains that take
+each clock branch's flops in clusters of up to eight within 60 µm cut the
+top's shift hold cells to about 300 (T22) but doubled its chain wire (343 mm
+against 181 mm) in a spine that the routes already fill, and nets detoured
+over the partitions beyond the capacitance limit; the partition keeps that
+order, the top the plain one. Of the 672 shift hold cells left at the
+top, most pad paths into the response buffer's gated entries from
+registers of other branches (merge and pointer registers, spine samples,
+the MBIST pattern), which the tree stage's hold repair takes on after its
+setup repair; at the tree stage itself only 33 of the buffer's shift ends
+lie under the margin at the fast corner (T31). Stitching the chains behind
+the tree by its leaves did not help (T34: 1,503).
+
+*Hold padding beyond the margin.* The repair pads ends that meet its margin
+narrowly, for coupling and variation, which no sign-off check asks for:
+about 200 to 800 cells at the top's ECO and 120 at the partition's in the
+trials. Now the
+margin goes into the clocks' hold uncertainty for the repair and the repair
+aims just under zero, where it pads nothing more (``repair_hold`` in
+``flow/kit.tcl``).
+
+*Hold repair at the ports.* The sign-off command reads the top's
+constraints once a corner, and the neighbours' late clock arrival there is
+0.80 ns at the slow corner and 0.37 ns at the fast one. The flow read them
+once, with the slow corner's 0.80 ns on the hold side of the outputs at the
+fast corner too, where hold binds, and the FFT data and Doppler request
+inputs had 0.1 ns of hold more than the other ports. So ``dop_data`` and
+the other outputs were padded about 0.43 ns beyond what sign-off asks. Now
+the flow takes the slow corner's offset on the setup side and the fast
+corner's on the hold side, and the ports get the general margin.
+
+*The partition's clock tree.* Without the placer's buffers the tree builder
+kept skew on purpose, which took 1,364 and 1,635 buffers in trials against
+1,099 balanced; the partition asks for none (``-max_skew 0``).
+
+*Antenna diodes.* A diode stood beside every partition input and every gate
+that a partition drives. A net whose pins all lie within 100 µm of each
+other carries about 20 µm² of metal on one layer at the least width,
+against 0.18 µm² of gate of a partition's input buffer, a ratio of about
+110 against the limit of 200; its partition pins now get none (433 pins in
+R3), and the strict antenna deck judges the result (A4).
+
+*The clock root's delay chain.* The flow's timer removes the common-path
+pessimism at hold, as the sign-off command's does (``clock reconvergence
+pessimism`` in every hold path report), so the 20 buffers that all of the
+top's registers share cost no hold by pessimism. Built without the chain
+(T18, otherwise as T14), the top's latest register was clocked at 2.63 ns
+at the slow corner behind the tree against 4.69 ns with it, and the top had
+2,357 hold cells against 2,727. The chain stays, since both neighbours'
+port budgets count from the planned 4.3 ns.
+
+*Hold found on global routes.* The tree stage times the clock trunks from
+the placement, and the top's upper trunk nets, which carry a non-default
+rule, came out 37% to 63% heavier on global routes (0.130, 0.259 and
+0.377 pF against 0.095, 0.159 and 0.240 pF on the three nets into one FFT
+data register in T14), so that register was clocked 0.244 ns later against
+the ports' reference at the fast corner than the tree stage had seen, and
+the route stage's repair to 0.10 ns added 449 hold cells in T33.
+Rebalancing the tree on global routes (``repair_clock_tree``) did not lower
+the skew (0.385 to 0.381 ns), nor did a tree without the non-default rule
+(T21) lower the count. Since the ECO stage judges the extracted wires at
+the corners' RC, the top now repairs hold to 0.05 ns on global routes and
+leaves the last 0.06 ns to the ECO: the route stage adds 37 hold cells and
+the ECO none (T35).
+
+Required port delay
+~~~~~~~~~~~~~~~~~~~
+
+The delay that each port class needs, summed over its ends, is what its
+ends lack of the flow's 0.10 ns margin at the fast corner behind the tree
+(T22, ``scripts/hold_classes.tcl``); the cells are R3's hold cells on that
+class. The FFT data inputs take most of theirs in their port buffers, which
+the repair resized to delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port class
+     - Ends under 0.10 ns
+     - Worst slack
+     - Delay needed
+     - Hold cells in R3
+   * - ``fft_data`` into ``u_input_port``
+     - 512 of 529
+     - -0.108 ns
+     - 76.8 ns in all, 0.150 ns an end
+     - 337, beside port buffers resized to delay cells
+   * - ``dop_data`` out of the response buffer
+     - 191 of 256
+     - -0.284 ns
+     - 61.9 ns in all, 0.32 ns an end that lacks
+     - 334
+   * - ``dop_valid``, ``dop_last``, ``fft_ready``
+     - 0
+     - +0.191 ns
+     - none at the tree stage
+     - 1
 
 As built
 --------

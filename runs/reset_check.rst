@@ -44,3 +44,10 @@ P3) repeated both on its final netlists with the same results: the
 four-state check passed, MBIST ended after 10,266 cycles without a fail,
 and the two fault runs raised ``test_mbist_fail`` with MBIST register
 0x00030200 (bank 9, bit held at 0) and 0x00030040 (bank 6, bit held at 1).
+
+The release run R3 (a clean clone of
+``d51f6f948851dc901055da7108486e2259986047``, layouts T35 and T33's
+partition) repeated both on its final netlists with the same results: the
+four-state check passed, MBIST ended after 10,266 cycles without a fail,
+and the two fault runs raised ``test_mbist_fail`` with MBIST register
+0x00030200 (bank 9, bit held at 0) and 0x00030040 (bank 6, bit held at 1).

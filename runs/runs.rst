@@ -584,7 +584,7 @@ runs are in the files named in the last column.
      - closure.rst
    * - R3
      - both
-     - release run: make signoff in a clean clone of d51f6f9 (T35, T33's partition)
+     - release run: make signoff in a clean clone of d51f6f948851dc901055da7108486e2259986047 (T35, T33's partition)
      - +0.698, +0.483; flat +0.469
      - 0
      - +0.085, +0.103; flat +0.074

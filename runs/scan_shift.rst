@@ -69,6 +69,13 @@ level, with the same chain lengths: at the top 60 chains of 314 flops and 4
 of 315 through the partitions, 24 of 281 and 7 of 280 (bits 70, 74, ..., 94)
 of the top's own registers, and one of 81 on ``clk_cfg``.
 
+In the release run R3 (a clean clone of
+``d51f6f948851dc901055da7108486e2259986047``, final netlists equal to those
+of T35 and T33's partition) both levels passed again, 379 shift cycles a
+level, with the same chain lengths. The partition's chains now take each
+clock branch's flops in clusters; their lengths are set by the cuts by
+location and stayed 314 and 315 flops.
+
 Bad inputs
 ----------
 

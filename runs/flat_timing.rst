@@ -457,7 +457,11 @@ F3 ran ``make flat-timing-kit`` in R3's clone on the same netlists and SPEF
 files, with the kit's cell library revision 0.1.4. It passed as well, but
 with less setup: +0.230 ns at the slow corner (``fft_`` inputs +0.256 ns,
 ``dop_`` inputs +0.288 ns), hold +0.061 ns at the fast corner, insertion
-4.786 ns and skew 0.316 ns. The 0.24 ns between the two revisions on the
-worst path is far more than the 0.049 ns of release 1.1's layouts (F2
-against R2); the path itself was not read. The signed figures are those
-on the libraries that the sign-off command reads.
+4.786 ns and skew 0.316 ns. Its worst path (``func_slow.rpt`` of the run)
+lies inside the top, from ``u_read_sched.entry[0][2]`` to
+``u_reg_file.frames_released[15]``: 8.74 ns of data through a ripple of
+two-input gates of the frame counter's increment, which the later revision
+makes a few percent slower than the platform's, so that the path loses
+about 0.24 ns between the two (release 1.1's worst path lost 0.049 ns, F2
+against R2). The signed figures are those on the libraries that the
+sign-off command reads.

@@ -820,9 +820,10 @@ R3), and the strict antenna deck judges the result (A4).
 pessimism at hold, as the sign-off command's does (``clock reconvergence
 pessimism`` in every hold path report), so the 20 buffers that all of the
 top's registers share cost no hold by pessimism. Built without the chain
-(T18, otherwise as T14), the top's latest register was clocked at 2.63 ns
-at the slow corner behind the tree against 4.69 ns with it, and the top had
-2,357 hold cells against 2,727. The chain stays, since both neighbours'
+(T18, otherwise as T14), the top's latest register was clocked at about
+2.6 ns at the slow corner behind the tree against about 4.7 ns with it
+(the chain's 20 buffers take about 2 ns there), and the top had 2,357 hold
+cells against 2,727 (T14). The chain stays, since both neighbours'
 port budgets count from the planned 4.3 ns.
 
 *Hold found on global routes.* The tree stage times the clock trunks from

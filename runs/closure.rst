@@ -754,3 +754,22 @@ check; the top's Liberty models agree with the layout's timing within
 manifest names ``d51f6f948851-dirty``, since the record of R3 had rewritten
 ``runs/signoff.csv`` in the clone, which was committed with the records.
 The strict antenna deck passed on R3's GDS with no marker (A4, 995 s).
+
+Extra DRC rules on release 1.2 (D3)
+-----------------------------------
+
+D3 ran the command of ``make drc-extra`` (``signoff run
+signoff/rcw_top_drc.toml --only drc -j 6``) in R3's clone as soon as its
+whole runs had ended, beside ``make handoff`` and without make, as D2 did.
+It passed::
+
+  PASS  drc          3 of 3 items passed, 3046 s
+        note: black boxes, not checked inside: rcw_part (passed in .../signoff/rcw_part/report.json)
+        note: density was not checked
+  deck: ran 862 KLayout rules
+
+The decks' marker files hold 4 min-area markers that the command does not
+count (two M3.d, two M5.d); their centres, compared by hand with the
+partitions' placements in the top's DEF, lie inside the outlines of
+``u_part0`` and ``u_part2``, where the black boxes cut the partition's
+shapes, as in D1 and D2. Nothing else was marked.

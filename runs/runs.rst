@@ -643,3 +643,13 @@ runs are in the files named in the last column.
      - 
      - FLAT PASS; insertion 4.786 ns, skew 0.316 ns (slow); setup 0.24 ns under the signed figure
      - flat_timing.rst
+   * - D3
+     - top
+     - make drc-extra's command (--only drc with the extra rules, -j 6) in R3's clone, after its whole runs
+     - 
+     - 
+     - 
+     - 
+     - 0 counted (4 min-area markers inside the partitions' outlines)
+     - drc PASS, 862 rules, 3,046 s
+     - closure.rst

@@ -2,7 +2,7 @@ include = ["signoff/rcw_top.limits.toml", "signoff/rcw_top.common.toml"]
 
 # The kit's extra rules run on one core and take over an hour on a die of this size; a release of over
 # 10,000 cells leaves them out too. They run on the top by signoff/rcw_top_drc.toml (make drc-extra), and
-# passed on the layout of release 1.1 in run D2 (runs/closure.rst, section Extra DRC rules on release 1.1),
-# as on release 1.0's in D1.
+# passed on the layout of release 1.2 in run D3 (runs/closure.rst, section Extra DRC rules on release 1.2),
+# as on release 1.1's in D2 and release 1.0's in D1.
 [decks]
 extra_rules = false

@@ -3,10 +3,11 @@ Integration
 
 The range-cube writer is delivered in IHP SG13G2 as the top ``rcw_top``,
 which holds four placements of the partition ``rcw_part``. Both levels are
-handed over. Runs named below (R2, H2 and so on) are those of the table
-of runs; R2 is the release run of release 1.1, a ``make signoff`` in a
-clean clone, and H2 the ``make handoff`` that followed it in the same
-clone. R1 and H1 were the runs of release 1.0.
+handed over. Runs named below (R3, H3 and so on) are those of the table
+of runs; R3 is the release run of release 1.2, a ``make signoff`` in a
+clean clone, and H3 the ``make handoff`` that followed it in the same
+clone. R2 and H2 were the runs of release 1.1, R1 and H1 those of release
+1.0.
 
 Hand-off views
 --------------
@@ -47,12 +48,12 @@ every mode and corner, each port's worst setup and hold slack on the top's
 models must agree with its netlist within 0.050 ns, the hold uncertainty
 (``rcw_top_liberty_check.txt``).
 
-On the released layout (H2) every port agrees within 0.013 ns, the largest
-difference being ``dop_data[0]`` in slow setup. Release 1.0 failed this
+On the released layout (H3) every port agrees within 0.010 ns, the largest
+difference being ``dop_data[140]`` in slow setup. Release 1.0 failed this
 check by 0.078 ns on 11 inputs whose first cell lay about 1.1 mm inside the
 die; the top's flow now places the lone buffer of such an input at its port
-(Physical design document, section Input ports' first cells). In R2's
-layout every input's first cell lies within 347 µm of its port, measured
+(Physical design document, section Input ports' first cells). In R3's
+layout every input's first cell lies within 185 µm of its port, measured
 between the pin and the cell's corner. The paths under
 the constraints' exceptions, from the resets, are listed in that table
 without the bound, because a model keeps the clock latency inside its arcs.
@@ -128,17 +129,17 @@ which is the 0.8 ns scaled by the delay of the clock buffers.
      - Run
    * - mean clk_core arrival at the top's registers, slow
      - 4.3 ns
-     - 4.302 ns (after the clock tree, nominal RC)
-     - R2, top
+     - 4.388 ns (after the clock tree, nominal RC)
+     - R3, top
    * - latest clk_core arrival at any flop or SRAM clock pin, slow, typical
        and fast
      - 5.1 ns at most
-     - 5.023 ns, 3.167 ns, 2.123 ns
-     - R2 (slow, fast) and F1 (typical), flat timing
+     - 4.744 ns, 2.949 ns, 1.959 ns
+     - R3, flat timing
    * - skew across the hierarchy, slow, typical and fast
      - 0.8 ns at most
-     - 0.514 ns, 0.333 ns, 0.208 ns
-     - R2 and F1, flat timing
+     - 0.305 ns, 0.193 ns, 0.121 ns
+     - R3, flat timing
 
 Resets
 ------
@@ -206,12 +207,17 @@ load every output with 10 fF.
 
 The neighbour's later clock is added to the maximum delay of every ``fft_``
 and ``dop_`` input (4.7 ns and 5.2 ns at the slow corner) and subtracted
-from the minimum delay of every output to them (-0.8 ns). ``test_mode``,
+from the minimum delay of every output to them (-0.8 ns); at the typical
+and fast corners with 0.53 ns and 0.37 ns. The layout flow reads the
+constraints once for both of its corners and takes the slow corner's offset
+on the setup side and the fast corner's on the hold side, where each binds;
+the sign-off command and these figures read them once a corner. ``test_mode``,
 ``test_scan_en`` and ``test_mbist`` are held constant in each mode, as the
-Interface document gives under Test modes. The top's own sign-off (R2) met
-every mode at +0.481 ns setup and +0.109 ns hold. The flat timing of both
-levels together (R2) met setup at +0.275 ns and hold at +0.072 ns, and at
-the typical corner (F1) +2.171 ns and +0.136 ns. Its
+Interface document gives under Test modes. The top's own sign-off (R3) met
+every mode at +0.483 ns setup and +0.103 ns hold. The flat timing of both
+levels together (R3, on the libraries that the sign-off command reads) met
+setup at +0.469 ns and hold at +0.074 ns, and at the typical corner
++2.199 ns and +0.110 ns. Its
 worst slacks by port class, setup at the slow corner and hold at the fast
 corner over the modes func and mbist, in ns:
 
@@ -222,20 +228,20 @@ corner over the modes func and mbist, in ns:
      - Inputs, setup / hold
      - Outputs, setup / hold
    * - ``fft_``
-     - +0.308 / +0.102
-     - +0.745 / +0.998
+     - +0.469 / +0.162
+     - +3.075 / +0.241
    * - ``dop_``
-     - +0.407 / +0.143
-     - +0.275 / +0.572
+     - +0.475 / +0.222
+     - +1.640 / +0.148
    * - ``cfg_``
-     - +13.645 / +0.269
-     - +16.697 / +0.493
+     - +15.267 / +0.245
+     - +16.762 / +0.518
    * - ``test_``
-     - +21.700 / +0.426
-     - +19.983 / +1.043
+     - +22.021 / +0.418
+     - +19.825 / +1.079
    * - partition pins
-     - +0.585 / +0.105 (into)
-     - +1.104 / +0.160 (out of)
+     - +1.255 / +0.251 (into)
+     - +0.988 / +0.140 (out of)
 
 Supply
 ------
@@ -265,8 +271,8 @@ The buses are 30 µm wide and 5 µm apart in the top's grid settings. On both
 edges the VDD bus lies outside the VSS bus, so a strap to a VSS tap must
 pass the VDD bus.
 
-The power of the workload for the whole block is 82.71 mW at the typical
-corner (the top's sign-off run R2), 68.93 mA per rail at 1.2 V. The split
+The power of the workload for the whole block is 83.94 mW at the typical
+corner (the top's sign-off run R3), 69.95 mA per rail at 1.2 V. The split
 between the taps comes from the top's drop analysis in the same run, with
 each tap as an ideal source: the current of a tap is the sum over the
 segments and vias that leave its 30 x 30 µm box on TopMetal2, and the taps
@@ -282,48 +288,46 @@ power-check``, which fails when they differ by more than 1%).
      - VDD, 1.25 times
      - VSS, 1.25 times
    * - north, x 734.9
-     - 12.62 mA
-     - 12.71 mA
-     - 15.78 mA
-     - 15.88 mA
+     - 12.79 mA
+     - 12.87 mA
+     - 15.99 mA
+     - 16.09 mA
    * - north, x 2161.5
-     - 10.87 mA
-     - 10.68 mA
-     - 13.59 mA
-     - 13.35 mA
+     - 11.03 mA
+     - 10.84 mA
+     - 13.79 mA
+     - 13.55 mA
    * - north, x 3588.1
-     - 12.18 mA
-     - 12.20 mA
-     - 15.23 mA
-     - 15.25 mA
+     - 12.37 mA
+     - 12.39 mA
+     - 15.47 mA
+     - 15.49 mA
    * - south, x 1080.8
-     - 16.79 mA
-     - 17.09 mA
-     - 20.98 mA
-     - 21.36 mA
+     - 17.03 mA
+     - 17.33 mA
+     - 21.29 mA
+     - 21.67 mA
    * - south, x 3242.3
-     - 16.46 mA
-     - 16.25 mA
-     - 20.58 mA
-     - 20.31 mA
+     - 16.73 mA
+     - 16.51 mA
+     - 20.91 mA
+     - 20.64 mA
    * - all five
-     - 68.93 mA
-     - 68.93 mA
-     - 86.16 mA
-     - 86.15 mA
+     - 69.95 mA
+     - 69.95 mA
+     - 87.45 mA
+     - 87.44 mA
 
-Each half of the die draws about the same current (35.7 mA through the
-north taps and 33.3 mA through the south ones on VDD), so each of the two
+Each half of the die draws about the same current (36.2 mA through the
+north taps and 33.8 mA through the south ones on VDD), so each of the two
 south taps carries more than each of the three north ones.
 
 At 1.25 times the workload, the drops of the top and of the partition fed
-at its TopVia1 landings add up to 3.921 mV (0.327%) on VDD and 3.438 mV
-(0.286%) on VSS, or 3.448 mV with the eastern column's landings (E1),
-against 2% of the supply, and the worst current density is 30.1% of the LEF
-limit, on a partition's Metal5 pin as the top's analysis sees it (``make
-power-check`` on R2). The maps of R2 are in the power check record of
-runs/. The pad ring and the package are outside these
-figures.
+at its TopVia1 landings add up to 3.826 mV (0.319%) on VDD and 3.492 mV
+(0.291%) on VSS against 2% of the supply, and the worst current density is
+30.6% of the LEF limit, on a partition's Metal5 pin as the top's analysis
+sees it (``make power-check`` on R3). The maps of R3 are in the power check
+record of runs/. The pad ring and the package are outside these figures.
 
 Scan
 ----
@@ -358,7 +362,7 @@ partitions' chains pass through the spine without registers.
      - 81
 
 A load of the longest chain takes 315 cycles (12.6 µs). The shift
-simulation of the final netlists (R1, and again R2) measured every chain
+simulation of the final netlists (R1, R2, and again R3) measured every chain
 at its traced length. It ran without timing, and hold on the scan paths rests on the
 static timing of the shift mode. No capture cycle was simulated, and
 capture (``test_mode`` high, ``test_scan_en`` low) is not a timed mode.
@@ -371,11 +375,11 @@ the functional period. ``test_mbist`` is set high while ``rst_core_n`` is
 low and kept steady until the test ends, with ``test_mode`` and
 ``test_scan_en`` low, and the test starts when the core leaves reset.
 ``test_mbist_done`` rises 10,266 ``clk_core`` cycles after the release
-(R1, R2), and ``test_mbist_fail`` rises with it where any bank failed. Both
+(R1, R2, R3), and ``test_mbist_fail`` rises with it where any bank failed. Both
 hold until the next core reset, which with ``test_mbist`` low returns the
 block to functional mode. A fail bit per bank is read from the ``MBIST``
 register (bit 4p + k for bank k of partition p). The simulation of the
-final netlists passed (R1, R2). With bit 37 of word 517 of bank 9 held at 0 it
+final netlists passed (R1, R2, R3). With bit 37 of word 517 of bank 9 held at 0 it
 reported bank 9 alone, and with bit 12 of the same word of bank 6 held at 1
 it reported bank 6 alone.
 
@@ -417,46 +421,50 @@ another value needs a new synthesis, layout and sign-off of the top.
 Open items at release
 ---------------------
 
-Both levels give SIGNOFF PASS and pass ``--release`` (R2), ``signoff/pending``
-is empty, the hand-off passes every check including the Liberty check (H2),
-the strict antenna deck passes on the top's GDS (A3), and the kit's extra
-DRC rules pass at the top (D2). What the chip team should know besides,
+Both levels give SIGNOFF PASS and pass ``--release`` (R3), the hand-off
+passes every check including the Liberty check (H3), the strict antenna
+deck passes on the top's GDS (A4), and the kit's extra DRC rules at the top
+pass (D3). ``signoff/pending`` lists the goals of release 1.2 that it misses
+(placed cells of a partition and of all levels, hold cells on the top's
+shift paths, power of a partition and of the whole chip), each with its
+figure, cause and attempts. What the chip team should know besides,
 including the kit's density rules, which fail since no fill is drawn and
 which the sign-off configuration does not enable:
 
 * No metal or active fill is drawn, so the kit's density rules fail on the
-  top's GDS (``make density``, run K1): global density is 29.0% on Activ,
-  14.6% to 23.7% on Metal1 to Metal5 (minimum 35%), and 21.7% and 24.4% on
-  TopMetal1 and TopMetal2 (minimum 25%), with 293 markers in all. Fill must
-  be added, and its capacitance is in none of the timing figures. The pad
-  ring and the package are outside every drop figure.
-* The latest clock arrival across the hierarchy at the slow corner is
-  5.023 ns, 0.077 ns inside the 5.1 ns limit: one trunk buffer of the top's
-  tree was rebuilt slower on the layout of release 1.1 (0.23 ns later than
-  release 1.0's 4.792 ns, at the same skew).
+  top's GDS (``make density``, run K1 on release 1.1, not run again): global
+  density was 29.0% on Activ, 14.6% to 23.7% on Metal1 to Metal5 (minimum
+  35%), and 21.7% and 24.4% on TopMetal1 and TopMetal2 (minimum 25%), with
+  293 markers in all. Fill must be added, and its capacitance is in none of
+  the timing figures. The pad ring and the package are outside every drop
+  figure.
 * The partition's timing models are written with its nominal extraction at
   every corner, so the top's own sign-off sees the partitions' arcs with
   nominal wire RC at the slow and fast corners; views written with the
-  corners' RC differ by up to 0.117 ns in clock-to-output and 0.054 ns in
-  setup over their tables (V1). Flat timing, which reads the
+  corners' RC differed by up to 0.117 ns in clock-to-output and 0.054 ns in
+  setup over their tables on release 1.1 (V1). Flat timing, which reads the
   partitions' netlists and their SPEF scaled to each corner, covers the
-  hierarchy at +0.275 ns setup and +0.072 ns hold (R2) and at the typical
-  corner (F1). It scales only the capacitance of the nominal extraction, by
-  1.12 and 0.88, and it reads the kit's later revision of the cell library
-  (0.1.4), while the flow and the sign-off command read revision 0.1.3.
-* The partition's sign-off run feeds its drop analysis at the TopVia1
-  landings of the western column (``u_part0``, ``u_part2``). The eastern
-  column's, 36.48 µm west of them in the partition, ran once outside the
-  repository (E1) and gave 0.498 mV and 0.560 mV at 1.25 times, against the
-  western 0.516 mV and 0.550 mV.
+  hierarchy at +0.469 ns setup and +0.074 ns hold (R3). It scales only the
+  capacitance of the nominal extraction, by 1.12 and 0.88. It reads the
+  libraries that the sign-off command reads (cell library revision 0.1.3);
+  the kit's later revision 0.1.4 gives the cross-check F3.
+* On the kit's later cell library revision (0.1.4), which neither the flow
+  nor the sign-off command reads, the flat timing of R3's layouts meets
+  setup at +0.230 ns at the slow corner, 0.24 ns under the signed +0.469 ns
+  (F3), on a path of the frame counter's increment inside the top
+  (``u_read_sched.entry[0][2]`` to ``u_reg_file.frames_released[15]``).
+* The top's routes fill the spine between the partitions. Where a net
+  detours over a partition, the sign-off command's extraction, which sees
+  the partition's own wires below it, reads far more capacitance than the
+  flow's, which sees the partition's abstract; in trials such nets reached
+  up to 0.54 pF against the 0.30 pF limit (runs/closure.rst, T22 to T29).
+  R3's layout passes, but a change to the top can bring such nets back.
 * The scan shift was simulated without timing, and no capture cycle or
   ATPG pattern was run; hold on the scan paths rests on the static timing
   of the shift mode.
 * Mutants that no legal stimulus reaches survive, with the argument for
   each, in the Testbench document, section Known survivors.
-* The placed cell counts (21,382 a partition, 33,062 at the top, 118,590
+* The placed cell counts (21,215 a partition, 28,372 at the top, 113,232
   over all levels, by the sign-off command's count) are well above the
-  estimates, which the synthesized counts meet (81,509 against 82,000).
-  At the top, the hold repair's 5,594 cells, the setup and fan-out
-  repair's 5,591 buffers and 1,537 antenna diodes account for most of the
-  difference.
+  estimates, which the synthesized counts meet (81,509 against 82,000); the
+  classes are in the Physical design document, section Cells by class.

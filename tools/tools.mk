@@ -4,6 +4,7 @@ override THREADS := 8
 
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
@@ -19,7 +20,7 @@ endef
 # layout step: $(1) script, $(2) log, then variables for the script
 define layout
 	mkdir -p $(dir $(2))
-	$(3) THREADS=$(THREADS) $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+	$(3) FLOW_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS) $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 	@sh tools/log_check.sh $(2)
 endef

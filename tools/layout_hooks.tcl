@@ -1,0 +1,6 @@
+# options that only laypnr gives OpenROAD's commands, called by name from the layout scripts
+
+# the repairs keep each cluster's tie cell instead of merging ties that stand close
+proc keep_tie_cells {} {
+  set_opt_config -keep_tie_cells 1
+}

@@ -75,7 +75,7 @@ $(PART)/grid.sum: $(PART)/3_scan.odb flow/rcw_part/grid.tcl flow/rcw_part/settin
 $(PART)/4_grid.odb: $(PART)/grid.sum $(PART)/3_scan.odb
 	$(call layout,flow/rcw_part/grid.tcl,$(PART)/logs/4_grid.log,$(PART_STEP))
 
-$(PART)/global.sum: $(PART)/4_grid.odb constraints/rcw_part.sdc flow/global_place.tcl flow/ties.tcl flow/inner_buffers.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+$(PART)/global.sum: $(PART)/4_grid.odb constraints/rcw_part.sdc flow/global_place.tcl flow/ties.tcl flow/inner_buffers.tcl $(LAYOUT_HOOKS) flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(PART)/5_global.odb: $(PART)/global.sum $(PART)/4_grid.odb
 	$(call layout,flow/global_place.tcl,$(PART)/logs/5_global.log,$(PART_STEP))
@@ -85,7 +85,7 @@ $(PART)/stitch.sum: $(PART)/5_global.odb flow/stitch.tcl flow/rcw_part/settings.
 $(PART)/5_stitch.odb: $(PART)/stitch.sum $(PART)/5_global.odb
 	$(call layout,flow/stitch.tcl,$(PART)/logs/5_stitch.log,$(PART_STEP))
 
-$(PART)/place.sum: $(PART)/5_stitch.odb constraints/rcw_part.sdc flow/place.tcl flow/ties.tcl flow/inner_buffers.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+$(PART)/place.sum: $(PART)/5_stitch.odb constraints/rcw_part.sdc flow/place.tcl flow/spares.tcl flow/ties.tcl flow/inner_buffers.tcl $(LAYOUT_HOOKS) flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(PART)/6_place.odb: $(PART)/place.sum $(PART)/5_stitch.odb
 	$(call layout,flow/place.tcl,$(PART)/logs/6_place.log,$(PART_STEP))
@@ -158,7 +158,7 @@ $(TOP)/grid.sum: $(TOP)/3_scan.odb flow/rcw_top/grid.tcl flow/rcw_top/settings.t
 $(TOP)/4_grid.odb: $(TOP)/grid.sum $(TOP)/3_scan.odb
 	$(call layout,flow/rcw_top/grid.tcl,$(TOP)/logs/4_grid.log,$(TOP_STEP))
 
-$(TOP)/global.sum: $(TOP)/4_grid.odb constraints/rcw_top.sdc flow/global_place.tcl flow/ties.tcl flow/inner_buffers.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+$(TOP)/global.sum: $(TOP)/4_grid.odb constraints/rcw_top.sdc flow/global_place.tcl flow/ties.tcl flow/inner_buffers.tcl $(LAYOUT_HOOKS) flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(TOP)/5_global.odb: $(TOP)/global.sum
 	$(call layout,flow/global_place.tcl,$(TOP)/logs/5_global.log,$(TOP_STEP))
@@ -168,7 +168,7 @@ $(TOP)/stitch.sum: $(TOP)/5_global.odb flow/stitch.tcl flow/rcw_top/settings.tcl
 $(TOP)/5_stitch.odb: $(TOP)/stitch.sum
 	$(call layout,flow/stitch.tcl,$(TOP)/logs/5_stitch.log,$(TOP_STEP))
 
-$(TOP)/place.sum: $(TOP)/5_stitch.odb constraints/rcw_top.sdc flow/place.tcl flow/ties.tcl flow/inner_buffers.tcl flow/rcw_top/settings.tcl flow/rcw_top/ports.tcl $(KIT_TCL) FORCE
+$(TOP)/place.sum: $(TOP)/5_stitch.odb constraints/rcw_top.sdc flow/place.tcl flow/spares.tcl flow/ties.tcl flow/inner_buffers.tcl $(LAYOUT_HOOKS) flow/rcw_top/settings.tcl flow/rcw_top/ports.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(TOP)/6_place.odb: $(TOP)/place.sum
 	$(call layout,flow/place.tcl,$(TOP)/logs/6_place.log,$(TOP_STEP))

@@ -14,9 +14,13 @@ set corner_libs {
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
-set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# decap cells first, for the Activ density that the rows need (doc/physical.rst, section Fill)
+set fillers {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set_thread_count $::env(THREADS)
+
+# the router's own options, as procedures that the layout scripts call by name
+if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
 
 # block views, read once for every stage
 proc read_views {{blocks {}} {corners {slow fast}}} {
@@ -96,4 +100,32 @@ proc repair_hold {margin args} {
   set_clock_uncertainty -hold [expr {$base + $margin}] $clocks
   repair_timing -hold -hold_margin -0.001 {*}$args
   set_clock_uncertainty -hold $base $clocks
+}
+
+# gcells over their adjusted capacity in a congestion report of global_route: {x0 y0 x1 y1 congestion} in dbu
+proc read_congestion {path} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set file [open $path]
+  set cells {}
+  set congestion ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {congestion:([0-9]+)} $line -> value]} { set congestion $value }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      if {$congestion eq ""} { error "read_congestion: a box without congestion in $path" }
+      lappend cells [list {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] $congestion]
+      set congestion ""
+    }
+  }
+  close $file
+  return $cells
+}
+
+# congestion of the gcells whose centres lie within a distance (dbu) of a point
+proc congestion_near {cells x y distance} {
+  set sum 0
+  foreach cell $cells {
+    lassign $cell x0 y0 x1 y1 value
+    if {abs(($x0 + $x1) / 2 - $x) <= $distance && abs(($y0 + $y1) / 2 - $y) <= $distance} { incr sum $value }
+  }
+  return $sum
 }

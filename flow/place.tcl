@@ -16,6 +16,7 @@ repair_design
 repair_timing -setup -setup_margin 0.0
 
 detailed_placement
+source flow/spares.tcl
 check_placement -verbose
 
 estimate_parasitics -placement

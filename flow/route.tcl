@@ -70,6 +70,25 @@ foreach net [$block getNets] {
 puts "route: [llength $wide_blockages] blockages beside wide supply wires"
 
 global_route -congestion_report_file $build/logs/8_congestion.rpt -verbose
+
+# spare groups against the gcells over capacity within 30 um of their centres
+set congested [read_congestion $build/logs/8_congestion.rpt]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} continue
+  lassign [$inst getLocation] x y
+  dict lappend groups $group [list $x $y]
+}
+set crowded 0
+set worst 0
+dict for {group places} $groups {
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+  set near [congestion_near $congested $x $y [expr {30 * [$block getDbUnitsPerMicron]}]]
+  if {$near} { incr crowded }
+  set worst [expr {max($worst, $near)}]
+}
+puts "route: [dict size $groups] spare groups, $crowded of them within 30 um of gcells over capacity (most $worst tracks)"
 estimate_parasitics -global_routing
 report_corners
 
@@ -94,7 +113,7 @@ estimate_parasitics -global_routing
 report_corners
 report_design_area
 
-# fill before detailed routing, with no decap cells, which break Metal1 spacing
+# filler and decap cells before detailed routing, so that the routes keep their Metal1 spacing
 filler_placement $fillers
 global_connect
 

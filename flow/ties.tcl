@@ -3,7 +3,8 @@
 # a net builds a tree of buffers from it (1,389 of them at the top of release 1.1), or spreads ties that a merge
 # leaves at a few loads each. Here every tie net is cut by recursive halving of its loads, across the longer side
 # of their spread, into the fewest clusters of eight or fewer, and each cluster gets its own tie cell at its
-# centre. Nets with a port stay as they are. The repairs after this keep the ties (set_opt_config -keep_tie_cells).
+# centre. Nets with a port stay as they are. The repairs after this keep the ties (keep_tie_cells, a hook that
+# holds the router's own option).
 set tie_fanout 8
 
 proc tie_clusters {loads count} {
@@ -19,11 +20,12 @@ proc tie_clusters {loads count} {
     [tie_clusters [lrange $sorted $cut end] [expr {$count - $lower}]]
 }
 
-proc tie_constants {fanout} {
+proc tie_constants {fanout {ties {}}} {
   set block [ord::get_db_block]
-  set ties {}
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { lappend ties $inst }
+  if {![llength $ties]} {
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { lappend ties $inst }
+    }
   }
   set made 0
   set removed 0
@@ -82,5 +84,5 @@ proc tie_constants {fanout} {
 # tie_clusters 0 leaves the constants to the repairs, as up to release 1.1 (trials T28 and T29)
 if {![info exists tie_clusters] || $tie_clusters} {
   tie_constants $tie_fanout
-  set_opt_config -keep_tie_cells 1
+  keep_tie_cells
 }

@@ -5,6 +5,7 @@ Usage: cell_classes.py --def FINAL.def --netlist FINAL.v --lef A.lef [--lef B.le
 
 A placed cell is every component of the DEF but fill cells; partitions and memories are listed apart and not
 counted, as the sign-off command's placed_cells does not count them. Classes:
+  spare             spare cells (spare_*), and the tie cells that serve only them
   register          flip-flops, latches and clock gates
   clock tree        buffers and inverters of the clock nets (clkbuf*, clkload*, clock_delay*)
   hold repair       cells named hold*, split by the pin that their chain ends at (SCD, D, output port,
@@ -205,7 +206,12 @@ def main():
         if name not in instances:
             sys.exit(f'cell_classes: {name} is in the DEF but not in the netlist')
         masters[master] += 1
-        if name.startswith('hold'):
+        if name.startswith('spare_'):
+            cls = 'spare'
+        elif master.startswith('sg13g2_tie') and loads.get(out_net(name)) and \
+                all(sink.startswith('spare_') for sink, _ in loads[out_net(name)]):
+            cls = 'spare'
+        elif name.startswith('hold'):
             ends = ends_of(name)
             # A chain that reaches a scan input and a functional pin (a port, a data input) was padded for the
             # functional one, since the shift path rides along on the same net: it counts there.
@@ -242,6 +248,7 @@ def main():
 
     total = sum(counts.values())
     print(f'placed cells {total} (not counted: ' + ', '.join(f'{n} {m}' for m, n in sorted(blocks.items())) + ')')
+    print(f'placed cells without spares {total - counts["spare"]}')
     hold = sum(n for c, n in counts.items() if c.startswith('hold repair'))
     print(f'{"class":48s} {"cells":>7s}')
     for cls, n in sorted(counts.items(), key=lambda item: (item[0].startswith('hold'), -item[1])):

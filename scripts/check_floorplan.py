@@ -236,7 +236,8 @@ def check_chains(netlist, faults):
     for master, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
         pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
         cells.append((master, name.lstrip("\\"), pins))
-    flops = {name: pins for master, name, pins in cells if master.startswith("sg13g2_sdf")}
+    flops = {name: pins for master, name, pins in cells
+             if master.startswith("sg13g2_sdf") and not name.startswith("spare_")}
     if not flops:
         return
     passes = {}
@@ -273,6 +274,45 @@ def check_chains(netlist, faults):
     print(f"chains: {len(heads)} stitched, {len(flops)} flops")
 
 
+def check_spares(components, netlist, settings, reach, faults):
+    """every group holds the whole mix, every spare input is tied, and every register has a group within reach"""
+    mix = settings["spare_mix"].split()
+    groups = {}
+    for name, master, x, y, _ in components:
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            groups.setdefault(int(match[1]), []).append((master, x, y))
+    if not groups:
+        faults.append("no spare cells")
+        return
+    for group, cells in sorted(groups.items()):
+        if sorted(master for master, _, _ in cells) != sorted(mix):
+            faults.append(f"spare group {group} holds {sorted(master for master, _, _ in cells)}")
+    centres = [(sum(x for _, x, _ in cells) / len(cells), sum(y for _, _, y in cells) / len(cells))
+               for cells in groups.values()]
+    registers = [(name, x, y) for name, master, x, y, _ in components
+                 if re.match(r"sg13g2_(s?df|dl|s?lgcp)", master) and not name.startswith("spare_")]
+    worst = max(((min(abs(x - cx) + abs(y - cy) for cx, cy in centres), name) for name, x, y in registers),
+                default=(0.0, ""))
+    if worst[0] > reach:
+        faults.append(f"register {worst[1]} lies {worst[0]:.1f} um from the nearest spare group, over {reach:.0f} um")
+    text = Path(netlist).read_text()
+    ties = set()
+    spares = []
+    for master, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        if master.startswith("sg13g2_tie"):
+            ties.update(pins.values())
+        elif name.lstrip("\\").startswith("spare_"):
+            spares.append((name.lstrip("\\"), pins))
+    untied = [f"{name}/{pin}" for name, pins in spares for pin, net in pins.items()
+              if pin not in ("X", "Y", "Q") and net not in ties]
+    if untied:
+        faults.append(f"{len(untied)} spare inputs are not tied, first {untied[0]}")
+    print(f"spares: {sum(len(cells) for cells in groups.values())} cells in {len(groups)} groups, "
+          f"worst register {worst[0]:.1f} um from a group (reach {reach:.0f} um)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(TARGETS))
@@ -282,6 +322,7 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--config", default="signoff/rcw_top.common.toml", help="configuration with the supply taps")
     parser.add_argument("--doc", default="doc/physical.rst", help="document with the supply tap table")
+    parser.add_argument("--spare-reach", type=float, help="largest distance (um) from a register to a spare group")
     args = parser.parse_args()
 
     settings = read_settings(args.settings or f"flow/{args.level}/settings.tcl")
@@ -296,6 +337,8 @@ def main():
         check_taps(settings, args.config, args.doc, args.def_file, faults)
     if args.netlist:
         check_chains(args.netlist, faults)
+    if args.netlist and args.def_file:
+        check_spares(components, args.netlist, settings, args.spare_reach or float(settings["spare_reach"]), faults)
     for fault in faults:
         print(f"{args.level}: {fault}")
     print(f"{args.level}: {'FAIL' if faults else 'PASS'} ({len(faults)} faults)")

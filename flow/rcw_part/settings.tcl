@@ -26,6 +26,12 @@ set block_strap_pitch 50.0
 # placement
 set place_density 0.60
 
+# spare cells (spares.tcl): a group of this mix on a checkerboard of spare_pitch, and none of the level's registers
+# further than spare_reach from a group (doc/physical.rst, section Spare cells)
+set spare_mix {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_buf_4 sg13g2_sdfrbpq_1}
+set spare_pitch 300.0
+set spare_reach 300.0
+
 # scan: chain ports of each clock as the first and last bit of test_scan_in, and the axes that cut the flops into chains
 set scan_chains {clk_core {0 15}}
 set scan_cut {x y}
@@ -40,6 +46,12 @@ set clock_cluster_diameter 200
 # 0 asks the tree builder for no skew on purpose: the partition keeps about 1 ns of setup slack, and a tree
 # built with skew on purpose took 1,364 to 1,635 buffers in trials against 1,099 balanced
 set clock_max_skew 0
+# mean latency at the registers, reached by a chain at the clock pin (cts.tcl): the top balances its registers
+# against this figure, so it must not move with the depth that the tree builder chooses (seven or eight levels,
+# 1.33 or 1.48 ns)
+set clock_root_port clk_core
+set clock_root_latency 1.45
+set clock_delay_cell sg13g2_buf_2
 
 # timing repair
 set setup_margin 0.05
@@ -57,8 +69,10 @@ set antenna_margin 30
 set wide_spacing {}
 
 # timing ECO on the routed layout, against the corners' scaled wire loads (eco.tcl): the detailed routes left a
-# memory data input at +0.036 ns of hold and one net over the capacitance limit at sign-off (T22)
+# memory data input at +0.036 ns of hold and one net over the capacitance limit at sign-off (T22). The sign-off
+# extraction later read a bank input's hold 15 ps under the ECO's and a bank output's load 6% over it (T43), so
+# both margins carry that much more.
 set eco_setup_margin 0.30
-set eco_hold_margin 0.06
-set eco_cap_margin 5
+set eco_hold_margin 0.08
+set eco_cap_margin 10
 set eco_slew_margin 5

@@ -34,6 +34,14 @@ set bus_spacing 5.0
 
 # placement
 set place_density 0.65
+
+# spare cells (spares.tcl): a group of this mix on a checkerboard of spare_pitch, and none of the level's registers
+# further than spare_reach from a group (doc/physical.rst, section Spare cells)
+set spare_mix {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_buf_4 sg13g2_sdfrbpq_1}
+set spare_pitch 140.0
+set spare_reach 300.0
+# the spine routes near its capacity, so each group takes the spot whose gcells a global route finds least crowded
+set spare_by_route 1
 # a second global placement with the placer's own repair, on the clustered ties (global_place.tcl)
 set place_with_repair 1
 # an input's lone buffer further than this from its port (um) moves to the port (ports.tcl)
@@ -59,7 +67,10 @@ set clock_max_skew 0.3
 
 # timing repair
 set setup_margin 0.25
-set hold_margin 0.10
+# At the tree stage some 2,900 shift ends into the response buffer lie between +0.10 and +0.15 ns at the fast
+# corner, so a margin of 0.10 ns there turned 20 ps of placement noise into 1,300 to 2,800 hold cells (T38 to
+# T41). The routes and the ECO stage repair to 0.05 and 0.06 ns on extracted wires.
+set hold_margin 0.08
 # On global routes the top's clock trunks read heavier than they extract, and a repair to 0.10 ns there added 449
 # hold cells (T33); to 0.05 ns it adds about 40 and the ECO stage holds 0.06 ns on the extracted wires (T35).
 set route_hold_margin 0.05

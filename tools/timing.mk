@@ -31,7 +31,7 @@ echo "FLAT $$status" | tee $(1)/verdict; \
 test $$status = PASS
 endef
 
-.PHONY: flat-timing flat-timing-kit flat-timing-bad
+.PHONY: flat-timing flat-timing-kit flat-timing-fill flat-timing-bad
 
 flat-timing:
 	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
@@ -49,6 +49,11 @@ flat-timing-kit:
 	  $(call flat_session,$${mode},$${corner},$(FLAT_DIR)_kit,FLAT_LIBRARIES=kit); \
 	done; done
 	@$(call flat_verdict,$(FLAT_DIR)_kit,$(FLAT_MODES),$(FLAT_CORNERS))
+
+# with each level's fill as one grounded net, from the SPEF files that make fill-timing writes
+flat-timing-fill: fill-timing
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_DIR)_fill \
+	  FLAT_TOP_SPEF=$(FILL_DIR)/rcw_top/rcw_top_fill.spef FLAT_PART_SPEF=$(FILL_DIR)/rcw_part/rcw_part_fill.spef
 
 # the check must fail with an insertion limit below the tree, and with a partition SPEF that does not exist
 flat-timing-bad:

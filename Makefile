@@ -43,6 +43,12 @@ synth: $(PART)/1_synth/rcw_part.v $(TOP)/1_synth/rcw_top.v
 floorplan: $(PART)/2_floorplan.odb $(TOP)/2_floorplan.odb
 place: placed
 
+# fill in a level's own top cell: $(1) GDS, $(2) output, $(3) log
+define fill_gds
+	klayout -zz -r flow/fill.py -rd in=$(1) -rd out=$(2) > $(3) 2>&1 || { tail -20 $(3); rm -f $(2); exit 1; }
+	tail -1 $(3)
+endef
+
 # a stage is redone when the content of its inputs changes: each has a checksum file that is
 # rewritten only when the sum differs, and the stage depends on that file
 define checksum
@@ -109,8 +115,10 @@ $(PART)/finish.sum: $(PART)/8_eco.odb constraints/rcw_part.sdc flow/finish.tcl f
 	$(call checksum)
 $(PART)/final.odb: $(PART)/finish.sum $(PART)/8_eco.odb
 	$(call layout,flow/finish.tcl,$(PART)/logs/9_finish.log,$(PART_STEP) FLOW_ROUTED=8_eco)
-$(PART)/final.gds: $(PART)/final.odb flow/merge_gds.py
+$(PART)/merged.gds: $(PART)/final.odb flow/merge_gds.py
 	$(call merge_gds,$(PART)/final.def,$@,$(PART)/logs/9_gds.log,$(KIT_LEFS),$(KIT_GDS))
+$(PART)/final.gds: $(PART)/merged.gds flow/fill.py
+	$(call fill_gds,$<,$@,$(PART)/logs/9_fill.log)
 
 clean:
 	rm -rf $(PART) $(TOP)
@@ -193,8 +201,10 @@ $(TOP)/finish.sum: $(TOP)/8_eco.odb constraints/rcw_top.sdc flow/finish.tcl flow
 	$(call checksum)
 $(TOP)/final.odb: $(TOP)/finish.sum
 	$(call layout,flow/finish.tcl,$(TOP)/logs/9_finish.log,$(TOP_STEP) FLOW_ROUTED=8_eco)
-$(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds flow/merge_gds.py
+$(TOP)/merged.gds: $(TOP)/final.odb $(PART)/final.gds flow/merge_gds.py
 	$(call merge_gds,$(TOP)/final.def,$@,$(TOP)/logs/9_gds.log,$(KIT_LEFS) $(PART)/rcw_part.lef,$(KIT_GDS) $(PART)/final.gds)
+$(TOP)/final.gds: $(TOP)/merged.gds flow/fill.py
+	$(call fill_gds,$<,$@,$(TOP)/logs/9_fill.log)
 
 # sign-off of both levels from their GDS, the partition first, since the top's check of levels reads its run
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed
@@ -219,6 +229,7 @@ signoff: part top
 signoff-scripts:
 	status=0; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) flat-timing-fill || status=1; \
 	$(MAKE) sim-scan || status=1; \
 	$(MAKE) power-check || status=1; \
 	$(MAKE) sim-xcheck SIM_NETLIST="$(FINAL_NETLISTS)" || status=1; \
@@ -230,17 +241,43 @@ signoff-scripts:
 drc-extra: top
 	signoff run signoff/rcw_top_drc.toml --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rcw_top_drc
 
+# each level's worst setup and hold without and with the fill's capacitance, on the flow's own extraction with the
+# fill as one grounded net (scripts/fill_timing.tcl); flat timing with both levels' fill: make flat-timing-fill
+FILL_DIR = $(BUILD)/fill_timing
+.PHONY: fill-timing fill-timing-bad fill-timing-one
+fill-timing: $(FILL_DIR)/rcw_part/rcw_part.result $(FILL_DIR)/rcw_top/rcw_top.result
+	cat $^
+$(FILL_DIR)/%/boxes.txt: $(BUILD)/%/final.gds scripts/fill_boxes.py
+	mkdir -p $(@D)
+	klayout -zz -r scripts/fill_boxes.py -rd gds=$< -rd out=$@
+$(FILL_DIR)/rcw_part/rcw_part.result: $(FILL_DIR)/rcw_part/boxes.txt $(PART)/final.odb scripts/fill_timing.tcl
+	$(call layout,scripts/fill_timing.tcl,$(FILL_DIR)/rcw_part/fill_timing.log,$(PART_STEP) FILL_BOXES=$< FILL_OUT=$(@D))
+$(FILL_DIR)/rcw_top/rcw_top.result: $(FILL_DIR)/rcw_top/boxes.txt $(TOP)/final.odb $(PART_VIEWS) scripts/fill_timing.tcl
+	$(call layout,scripts/fill_timing.tcl,$(FILL_DIR)/rcw_top/fill_timing.log,$(TOP_STEP) FILL_BOXES=$< FILL_OUT=$(@D))
+# the same script must stop on a boxes file without fill
+fill-timing-bad: $(PART)/final.odb
+	mkdir -p $(FILL_DIR)_bad && : > $(FILL_DIR)_bad/boxes.txt
+	if $(MAKE) --no-print-directory fill-timing-one FILL_ONE=$(FILL_DIR)_bad > $(FILL_DIR)_bad/make.log 2>&1; then \
+	  echo "fill timing: an empty fill passed"; exit 1; fi
+	grep -h "no fill" $(FILL_DIR)_bad/fill_timing.log
+fill-timing-one:
+	$(call layout,scripts/fill_timing.tcl,$(FILL_ONE)/fill_timing.log,$(PART_STEP) FILL_BOXES=$(FILL_ONE)/boxes.txt FILL_OUT=$(FILL_ONE))
+
 # the stricter antenna deck for partition edges on the top's GDS, outside CI (about half an hour), and a gate on a
 # large Metal1 plate without a diode, which it must reject
 ANTENNA_DIR = $(BUILD)/antenna_strict
 
-# the kit's density rules on the top's GDS, partitions included (no fill is drawn, so they fail; run K1)
+# the kit's density rules and their table of each layer's density on each level's GDS, fill included (the
+# sign-off command judges the same rules; the top takes about 40 minutes)
 DENSITY_PDK_ROOT = $(or $(PDK_ROOT),/opt/pdk)
 DENSITY_KLAYOUT = $(DENSITY_PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-density: top
-	rm -rf $(BUILD)/density
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(DENSITY_KLAYOUT) $(or $(PYTHON_EXE),python3) $(DENSITY_KLAYOUT)/tech/drc/run_drc.py \
-	  --path=$(TOP)/final.gds --topcell=rcw_top --density_only --density_thr=4 --run_dir=$(BUILD)/density
+density: part top
+	rm -rf $(BUILD)/density && mkdir -p $(BUILD)/density
+	for level in rcw_part rcw_top; do \
+	  PDK=ihp-sg13g2 KLAYOUT_PATH=$(DENSITY_KLAYOUT) $(or $(PYTHON_EXE),python3) $(DENSITY_KLAYOUT)/tech/drc/run_drc.py \
+	    --path=$(BUILD)/$$level/final.gds --topcell=$$level --density_only --density_thr=4 \
+	    --run_dir=$(BUILD)/density/$$level > $(BUILD)/density/$$level.log 2>&1 || exit 1; \
+	done
 antenna-strict: top
 	scripts/antenna_strict.sh $(TOP)/final.gds rcw_top $(ANTENNA_DIR)
 antenna-strict-bad:
@@ -271,19 +308,25 @@ check-floorplan-top: $(TOP)/6_place.odb
 	python3 scripts/check_floorplan.py rcw_top $(TOP)/6_place.def --lef $(PART)/rcw_part.lef --netlist $(TOP)/6_place.v
 
 # the same check must reject a floorplan with a flipped bank, a pin on the wrong edge and no keep-outs, a core
-# off its frozen size, and a supply tap off its bus and the document's table
+# off its frozen size, a supply tap off its bus and the document's table, and a register beyond a spare
+# group's reach
 check-floorplan-bad: $(PART)/6_place.odb
 	! python3 scripts/check_floorplan.py rcw_part tests/cases/bad_floorplan.def
 	! python3 scripts/check_floorplan.py rcw_part $(PART)/6_place.def --settings tests/cases/bad_outline_settings.tcl
 	! python3 scripts/check_floorplan.py rcw_top --config tests/cases/bad_taps.toml
+	! python3 scripts/check_floorplan.py rcw_part $(PART)/6_place.def --netlist $(PART)/6_place.v --spare-reach 150
 
-# pictures of the GDS of both levels; doc/images/rcw_part.png and rcw_top.png are copies of these
+# pictures of the GDS of both levels, and a close-up of the spine with its fill; doc/images/rcw_part.png,
+# rcw_top.png and rcw_top_fill.png are copies of these
 pictures: part top
 	mkdir -p $(BUILD)/pictures
 	klayout -zz -r scripts/gds_picture.py -rd gds=$(PART)/final.gds -rd lyp=$(KIT)/sg13g2.lyp \
 	  -rd png=$(BUILD)/pictures/rcw_part.png -rd width=900 -rd height=602
 	klayout -zz -r scripts/gds_picture.py -rd gds=$(TOP)/final.gds -rd lyp=$(KIT)/sg13g2.lyp \
 	  -rd png=$(BUILD)/pictures/rcw_top.png -rd width=860 -rd height=660
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(TOP)/final.gds -rd lyp=$(KIT)/sg13g2.lyp \
+	  -rd png=$(BUILD)/pictures/rcw_top_fill.png -rd width=800 -rd height=560 -rd box=1000,1600,1060,1642 \
+	  -rd layers=10/0,10/22,30/0,30/22
 
 include ci.mk
 include power.mk

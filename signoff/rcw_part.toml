@@ -7,6 +7,10 @@ def = "build/rcw_part/final.def"
 gds = "build/rcw_part/final.gds"
 
 # the partition's own port budgets: every port but the clock is registered at the edge, and the top gets the rest
+# the kit's density rules, on the GDS with the fill that flow/fill.py draws
+[decks]
+density = true
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 60.0]

@@ -5,4 +5,5 @@ include = ["signoff/rcw_top.limits.toml", "signoff/rcw_top.common.toml"]
 # passed on the layout of release 1.2 in run D3 (runs/closure.rst, section Extra DRC rules on release 1.2),
 # as on release 1.1's in D2 and release 1.0's in D1.
 [decks]
+density = true
 extra_rules = false

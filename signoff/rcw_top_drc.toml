@@ -7,4 +7,5 @@ include = ["signoff/rcw_top.limits.toml", "signoff/rcw_top.common.toml"]
 patience = 4
 
 [decks]
+density = true
 extra_rules = true

@@ -27,13 +27,15 @@ def shapes_on(layers, box):
 # piece would be wider than the grid square. Each tile takes the widest space to the layer's own shapes that
 # still reaches the target density, so that signal wires get little extra capacitance where fill is not needed.
 metal = dict(pitch=(5.0, 3.78), gap=0.6, width=1.0, spaces=[2.0, 1.0], target=0.45)
+# Metal1 to Metal3 come closer to the top's crowded spine, where windows that reach into it read under 25%
+lower_metal = dict(pitch=(5.0, 3.78), gap=0.45, width=1.0, spaces=[2.0, 1.0, 0.6], target=0.5)
 top_metal = dict(pitch=(12.0, 12.0), gap=3.0, width=5.0, spaces=[5.0, 3.0], target=0.3, if_drawn=True)
 rules = {
     "Activ": dict(layer=1, pitch=(5.0, 5.0), gap=0.6, width=1.0, spaces=[1.0], target=1.0,
                   others={(5, 0): 1.1, (6, 0): 1.1, (31, 0): 1.0, (32, 0): 1.0, (26, 0): 1.0, (46, 21): 1.5}),
-    "Metal1": dict(metal, layer=8, others={(26, 0): 1.0}),
-    "Metal2": dict(metal, layer=10, others={(26, 0): 1.0}),
-    "Metal3": dict(metal, layer=30, others={(26, 0): 1.0}),
+    "Metal1": dict(lower_metal, layer=8, others={(26, 0): 1.0}),
+    "Metal2": dict(lower_metal, layer=10, others={(26, 0): 1.0}),
+    "Metal3": dict(lower_metal, layer=30, others={(26, 0): 1.0}),
     "Metal4": dict(metal, layer=50, others={(26, 0): 1.0}),
     "Metal5": dict(metal, layer=67, others={(26, 0): 1.0}),
     "TopMetal1": dict(top_metal, layer=126, others={(26, 0): 4.9}),

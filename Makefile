@@ -33,7 +33,7 @@ define merge_gds
 	tail -1 $(3)
 endef
 
-.PHONY: all part top placed signoff drc-extra density pictures antenna-strict antenna-strict-bad synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts
+.PHONY: all part top placed signoff drc-extra density pictures spare-places antenna-strict antenna-strict-bad synth floorplan place ci-flow ci-equiv early early-part early-top signoff-scripts
 .PHONY: check-floorplan check-floorplan-part check-floorplan-taps check-floorplan-top check-floorplan-bad clean FORCE
 all: part top
 part: $(PART)/final.gds $(PART_VIEWS)
@@ -315,6 +315,10 @@ check-floorplan-bad: $(PART)/6_place.odb
 	! python3 scripts/check_floorplan.py rcw_part $(PART)/6_place.def --settings tests/cases/bad_outline_settings.tcl
 	! python3 scripts/check_floorplan.py rcw_top --config tests/cases/bad_taps.toml
 	! python3 scripts/check_floorplan.py rcw_part $(PART)/6_place.def --netlist $(PART)/6_place.v --spare-reach 150
+
+# the spare groups' places for the integration notes (doc/spare_cells.rst is a copy of this)
+spare-places: part top
+	python3 scripts/spare_places.py $(PART)/final.def $(TOP)/final.def > $(BUILD)/spare_cells.rst
 
 # pictures of the GDS of both levels, and a close-up of the spine with its fill; doc/images/rcw_part.png,
 # rcw_top.png and rcw_top_fill.png are copies of these

@@ -773,3 +773,101 @@ count (two M3.d, two M5.d); their centres, compared by hand with the
 partitions' placements in the top's DEF, lie inside the outlines of
 ``u_part0`` and ``u_part2``, where the black boxes cut the partition's
 shapes, as in D1 and D2. Nothing else was marked.
+Release 1.3
+-----------
+
+Release 1.3 makes both levels ready for tapeout: spare cells at both
+levels, decap cells in the rows, fill in each level's GDS and the kit's
+density rules in both sign-off configurations. The RTL is unchanged. The
+trials rebuilt both levels in the main build or in a worktree, at 8
+threads, and were read with ``scripts/cell_classes.py``,
+``scripts/hold_classes.tcl`` and the sign-off command's ``--only`` runs.
+
+Spare cells first went in before the place stage's repair (T38 to T41).
+The legalizer then moved the design's own cells around them, and the top
+came out with 1,300 to 2,800 hold cells at the tree stage where release
+1.2 had 1,313. Two causes were read from the hold paths. The partition's
+tree came out one level shallower (its mean latency at the slow corner
+fell from 1.404 ns to about 1.30 ns), so the partition's response data
+reached the top's spine samples about 0.1 ns earlier, and 142 ends there
+fell under 0.05 ns. And about 2,900 shift ends into the response buffer
+lie between +0.10 and +0.15 ns at the fast corner at the tree stage, so
+the top's margin of 0.10 ns turned a few tens of picoseconds of placement
+noise into hundreds of cells. The fixes were a chain at the partition's
+clock pin to a mean latency of 1.45 ns (1.461 ns with one buffer), a top
+margin of 0.08 ns at the tree stage, and spares legalized alone into free
+sites after detailed placement, with every placed cell locked (T44). The
+top then had 27,825 placed cells without spares and 817 hold cells, and
+its clock registers lay 394 ps apart (388 ps in R3). T45 chose each top
+group's spot by the congestion of a global route of the placed design
+(6 of 47 groups lie within 30 µm of a gcell over its adjusted capacity at
+the route stage, all with free tracks).
+
+Sign-off on T41's partition (T43) read a bank input's hold at +0.045 ns
+and a bank output at 64.48 fF against 64 fF, both where the ECO had seen
+margin, so the partition's ECO margins went to 0.08 ns and 10%.
+
+The first fill (K2) broke three kinds of rule on the partition. Pieces
+bent around wires had an inner corner under the kit's least fill width;
+every piece is now a rectangle. Metal5 was under 25% in two windows over
+the banks, where the fill had kept out of the banks on every layer; the
+banks draw nothing above Metal4, so Metal5 is now filled over them. And
+the partition's GDS has no TopMetal1 or TopMetal2. Three layouts gave the
+partition bands of those layers between the top's straps (T47 to T49);
+each failed the top's global routing, against a total congestion of 1,552
+in T45, because the top routes on both layers up to 900 µm into every
+partition (doc/physical.rst, section Fill and density). TM1.c and TM2.c of
+the partition's GDS stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Partition cells without spares
+     - Top cells without spares
+     - Result
+   * - T38
+     - spares before the place stage's repair, decap cells, the top's
+       signal layers cut to Metal5
+     - 21,010
+     - 28,842
+     - the top's global overflow 12,446 tracks against 1,001 in R3; its routes
+       use TopMetal1 and TopMetal2 over the partitions, so the layers stay
+   * - T39
+     - layers restored, top spare pitch 130 µm
+     - 20,994
+     - 29,660
+     - 2,302 hold cells at the top's tree stage; the partition's tree one level
+       shallower
+   * - T41
+     - partition latency held at 1.45 ns, top pitch 140 µm
+     - 
+     - 
+     - 2,812 hold cells at the top's tree stage
+   * - T42
+     - top hold margin 0.08 ns at the tree stage
+     - 
+     - 28,995
+     - 1,334 hold cells at the tree stage, 702 on global routes
+   * - T44
+     - spares legalized alone after detailed placement; partition ECO margins
+     - 21,163
+     - 27,825
+     - 817 hold cells at the top; partition 16.006 mW, setup +0.845 ns, hold
+       +0.085 ns
+   * - T45
+     - top spare spots by a global route's congestion
+     - 21,163
+     - 27,867
+     - 804 hold cells; release 1.3's layouts
+   * - T46
+     - W1's second trial on T44's flow
+     - 21,649
+     - 
+     - 16.001 mW, slew fail on a bank address; not kept
+   * - T47 to T49
+     - partition fill on TopMetal1 and TopMetal2 in bands
+     - 
+     - 
+     - the top's global routing fails; dropped

@@ -653,3 +653,153 @@ runs are in the files named in the last column.
      - 0 counted (4 min-area markers inside the partitions' outlines)
      - drc PASS, 862 rules, 3,046 s
      - closure.rst
+   * - W1
+     - partition
+     - release 1.1's partition rebuilt at ff04f6be and release 1.2's, each net's switching power from the power check's own inputs; two trials with synthesis's inner buffers removed before the first placement, the second with the placer's repair in a second placement
+     - +1.120, +0.937
+     - 0
+     - +0.069, +0.083
+     - 
+     - 
+     - 15.980 mW (capacitance fail on a bank output) and 15.875 mW, 21,477 and 21,632 placed cells; not kept
+     - closure.rst
+   * - T38
+     - both
+     - spare cells placed before the place stage's repair, decap cells in the rows, the top's signal layers cut to Metal5
+     - 
+     - 
+     - 
+     - 12,446 (0)
+     - 
+     - the top's global routes 12 times R3's overflow: release 1.2's top routes 235 mm on TopMetal1 and TopMetal2 over the partitions; layers restored
+     - closure.rst
+   * - T39
+     - both
+     - T38 with the top's layers restored and a spare pitch of 130 µm at the top
+     - 
+     - 
+     - 
+     - 790 (0)
+     - 
+     - top 29,660 placed cells without spares, 2,302 hold cells at the tree stage; the partition's tree one level shallower (150 ps less latency)
+     - closure.rst
+   * - T41
+     - both
+     - T39 with the partition's mean latency held at 1.45 ns by a chain at its clock pin, spare pitch 140 µm at the top
+     - 
+     - 
+     - 
+     - 1,575 (0)
+     - 
+     - top 2,812 hold cells at the tree stage, the shift ends into the response buffer at +0.10 to +0.15 ns
+     - closure.rst
+   * - T42
+     - top
+     - T41 with a hold margin of 0.08 ns at the tree stage
+     - 
+     - 
+     - 
+     - 1,483 (0)
+     - 
+     - 28,995 placed cells without spares, 1,334 hold cells at the tree stage and 702 on global routes
+     - closure.rst
+   * - T43
+     - partition
+     - sign-off command (--only) on T41's partition
+     - +0.602
+     - 0
+     - +0.045
+     - 
+     - 
+     - electrical fail (a bank output 64.48 fF against 64); 16.063 mW; ECO margins raised
+     - closure.rst
+   * - T44
+     - both
+     - spares legalized alone into free sites after detailed placement, the placed design locked; partition ECO margins 0.08 ns and 10%
+     - +0.845, +0.404
+     - 0
+     - +0.085, +0.088
+     - 1,590 (0)
+     - 
+     - partition 21,163 and top 27,825 placed cells without spares, 817 hold cells at the top; 16.006 mW a partition, the top's own 19.297 mW
+     - closure.rst
+   * - T45
+     - top
+     - T44 with each spare group at the spot that a global route of the placed design finds least crowded
+     - 
+     - 
+     - 
+     - 1,537 (0)
+     - 
+     - 27,867 placed cells without spares, 804 hold cells; 6 of 47 groups within 30 µm of gcells over capacity
+     - closure.rst
+   * - T46
+     - partition
+     - W1's second trial on T44's flow
+     - +0.620
+     - 0
+     - +0.090
+     - 
+     - 
+     - 16.001 mW, 21,649 placed cells without spares, slew fail on a bank address; not kept
+     - closure.rst
+   * - K2
+     - partition
+     - sign-off command, --only drc,lvs, density on, on T44's partition with the first fill
+     - 
+     - 
+     - 
+     - 
+     - 347 counted
+     - LVS pass; drc fail: minimum fill width on Metal2 to Metal4 (bent pieces), Metal5 under 25% in two windows over the banks, TM1.c and TM2.c (0%)
+     - closure.rst
+   * - T47
+     - both
+     - the partition fills TopMetal1 and TopMetal2 in one band of each 100 µm between the top's straps; the top's routes blocked on the bands, 3 µm wider
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the top's global routing fails (GRT-0116) with a total congestion of 3,746 (TopMetal2 493)
+     - closure.rst
+   * - T48
+     - both
+     - T47 with the first 100 µm from the pin edge left to the top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - global routing fails, total congestion 4,207 (TopMetal2 1,002)
+     - closure.rst
+   * - T49
+     - both
+     - T47 with no routing reserve on TopMetal1 and TopMetal2 and blockages 1.5 µm wider
+     - 
+     - 
+     - 
+     - 
+     - 
+     - global routing fails, total congestion 3,060 (Metal3 1,377, Metal5 1,639); bands dropped
+     - closure.rst
+   * - R4
+     - both
+     - release run in a clean clone of c5ca7d40c0a19178a122932da373fb440f0f4ebe (T45's layouts with the first committed fill), stopped during the top's run
+     - +0.845
+     - 0
+     - +0.085
+     - 
+     - partition: TM1.c, TM2.c (pending)
+     - partition SIGNOFF OPEN on its two pending density rows, 28 checks passed; stopped once K3 failed the top
+     - closure.rst
+   * - K3
+     - both
+     - the kit's density deck (run_drc.py --density_only) on R4's GDS
+     - 
+     - 
+     - 
+     - 
+     - top: M2Fil.h in 6 windows (20.6% to 24.5%), M3Fil.h in 1 (23.5%); partition: TM1.c, TM2.c
+     - Metal1 to Metal3 fill made denser (b6df815)
+     - closure.rst

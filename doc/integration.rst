@@ -3,10 +3,10 @@ Integration
 
 The range-cube writer is delivered in IHP SG13G2 as the top ``rcw_top``,
 which holds four placements of the partition ``rcw_part``. Both levels are
-handed over. Runs named below (R3, H3 and so on) are those of the table
-of runs; R3 is the release run of release 1.2, a ``make signoff`` in a
-clean clone, and H3 the ``make handoff`` that followed it in the same
-clone. R2 and H2 were the runs of release 1.1, R1 and H1 those of release
+handed over. Runs named below (R5, H5 and so on) are those of the table
+of runs; R5 is the release run of release 1.3, a ``make signoff`` in a
+clean clone, and H5 the ``make handoff`` that followed it in the same
+clone. R3 and H3 were those of release 1.2. R2 and H2 were the runs of release 1.1, R1 and H1 those of release
 1.0.
 
 Hand-off views
@@ -418,53 +418,80 @@ The top at 128 bins was placed once (L1, +0.48 ns setup) on the floorplan
 of that time. The die has since been frozen with the top at 64 bins, so
 another value needs a new synthesis, layout and sign-off of the top.
 
+Spare cells and fill
+--------------------
+
+Each level carries spare cells for later changes to the metal layers
+alone: 29 groups in each partition and 47 in the top's spine, eight cells
+a group (``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``,
+``sg13g2_buf_4`` and the scan flop with reset ``sg13g2_sdfrbpq_1``), named
+``spare_G_KIND``. Every register of a level lies within 300 µm of a group.
+The inputs are tied (the flop's reset high, its clock, scan enable and
+data low), the outputs are open, and the flops are off the clock tree and
+out of the scan chains. The places of all groups are listed in
+doc/spare_cells.rst, and their use in the Physical design document,
+section Spare cells.
+
+Each level's GDS holds its own fill, drawn after the GDS is streamed from
+the routed database: metal fill on Metal1 to Metal5 in the partition, on
+Metal1 to Metal5 in the top's spine, channels and margins, and on
+TopMetal1 and TopMetal2 over the whole top, partitions included; Activ fill
+outside the cells; and decap cells in every free site of the rows. The
+kit's density rules pass on the top's merged GDS. The partition's GDS
+alone has no TopMetal1 or TopMetal2, which belong to the top, so the rules
+TM1.c and TM2.c fail there (section Open items at release). The chip must
+not add fill to either level. The sign-off extraction, and so the SPEF and
+Liberty views of the hand-off, leave the fill out; its effect on the worst
+paths is in the table below.
+
 Open items at release
 ---------------------
 
-Both levels give SIGNOFF PASS and pass ``--release`` (R3), the hand-off
-passes every check including the Liberty check (H3), the strict antenna
-deck passes on the top's GDS (A4), and the kit's extra DRC rules at the top
-pass (D3). ``signoff/pending`` lists the goals of release 1.2 that it misses
-(placed cells of a partition and of all levels, hold cells on the top's
-shift paths, power of a partition and of the whole chip), each with its
-figure, cause and attempts. What the chip team should know besides,
-including the kit's density rules, which fail since no fill is drawn and
-which the sign-off configuration does not enable:
+Release 1.3 (R5) is not signed off: the partition's run is SIGNOFF OPEN on
+the kit's global TopMetal1 and TopMetal2 densities of its GDS alone, and
+the top's on its check of levels, which needs the partition's PASS. The top's run failed its drc and lvs checks in R5; their reports were not read before the session ended.
+``signoff/pending`` lists these and the goals that the release misses
+(placed cells of a partition and of all levels, the partition's power),
+each with its figure, cause and attempts. What the chip team should know
+besides:
 
-* No metal or active fill is drawn, so the kit's density rules fail on the
-  top's GDS (``make density``, run K1 on release 1.1, not run again): global
-  density was 29.0% on Activ, 14.6% to 23.7% on Metal1 to Metal5 (minimum
-  35%), and 21.7% and 24.4% on TopMetal1 and TopMetal2 (minimum 25%), with
-  293 markers in all. Fill must be added, and its capacitance is in none of
-  the timing figures. The pad ring and the package are outside every drop
-  figure.
+* The partition's GDS holds no TopMetal1 or TopMetal2. The top's straps and
+  routes use both layers over the partitions, and the top's fill covers
+  them there, so the partition's GDS must be used inside the top's GDS, as
+  handed over, and not filled or judged for density on its own. The pad
+  ring and the package are outside every drop figure.
 * The partition's timing models are written with its nominal extraction at
   every corner, so the top's own sign-off sees the partitions' arcs with
   nominal wire RC at the slow and fast corners; views written with the
   corners' RC differed by up to 0.117 ns in clock-to-output and 0.054 ns in
   setup over their tables on release 1.1 (V1). Flat timing, which reads the
   partitions' netlists and their SPEF scaled to each corner, covers the
-  hierarchy at +0.469 ns setup and +0.074 ns hold (R3). It scales only the
+  hierarchy at +0.588 ns (+0.520 ns with fill) setup and +0.101 ns (+0.105 ns with fill) hold (R5). It scales only the
   capacitance of the nominal extraction, by 1.12 and 0.88. It reads the
   libraries that the sign-off command reads (cell library revision 0.1.3);
   the kit's later revision 0.1.4 gives the cross-check F3.
 * On the kit's later cell library revision (0.1.4), which neither the flow
-  nor the sign-off command reads, the flat timing of R3's layouts meets
-  setup at +0.230 ns at the slow corner, 0.24 ns under the signed +0.469 ns
-  (F3), on a path of the frame counter's increment inside the top
+  nor the sign-off command reads, the flat timing of release 1.2's layouts
+  (R3) met setup at +0.230 ns at the slow corner, 0.24 ns under the signed
+  +0.469 ns (F3, not run again on release 1.3), on a path of the frame counter's increment inside the top
   (``u_read_sched.entry[0][2]`` to ``u_reg_file.frames_released[15]``).
 * The top's routes fill the spine between the partitions. Where a net
   detours over a partition, the sign-off command's extraction, which sees
   the partition's own wires below it, reads far more capacitance than the
   flow's, which sees the partition's abstract; in trials such nets reached
   up to 0.54 pF against the 0.30 pF limit (runs/closure.rst, T22 to T29).
-  R3's layout passes, but a change to the top can bring such nets back.
+  R5's layout passes the electrical check, but a change to the top can
+  bring such nets back. The partitions' TopMetal1 and TopMetal2 stay open
+  to these routes, since filling them from the partition made the top's
+  global routing fail (runs/closure.rst, T47 to T49).
 * The scan shift was simulated without timing, and no capture cycle or
   ATPG pattern was run; hold on the scan paths rests on the static timing
   of the shift mode.
 * Mutants that no legal stimulus reaches survive, with the argument for
   each, in the Testbench document, section Known survivors.
-* The placed cell counts (21,215 a partition, 28,372 at the top, 113,232
-  over all levels, by the sign-off command's count) are well above the
+* The placed cell counts (21,511 a partition and 28,431 at the top by the
+  sign-off command's count, 21,163 and 27,867 without the spare cells and
+  their ties, 112,519 over all levels without them) are well above the
   estimates, which the synthesized counts meet (81,509 against 82,000); the
   classes are in the Physical design document, section Cells by class.

@@ -873,6 +873,317 @@ the repair resized to delay cells.
      - none at the tree stage
      - 1
 
+Placement and power
+-------------------
+
+Release 1.2's partition drew 16.02 mW at the workload against release
+1.1's 15.65 mW, for 167 fewer placed cells. Run W1 rebuilt release 1.1's
+partition at its commit and read every net's switching power (activity
+times capacitance, from the power check's own inputs) in both layouts; the
+sums equal the check's figures within 0.016 mW.
+
+.. list-table:: Power by the nets that each group drives, W1 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - repair buffers, their own power and their nets
+     - 0.931
+     - 1.359
+     - +0.428
+   * - registers and their output nets
+     - 8.100
+     - 7.948
+     - -0.151
+   * - clock tree and clock gates
+     - 2.552
+     - 2.589
+     - +0.037
+   * - hold cells
+     - 0.012
+     - 0.047
+     - +0.036
+   * - synthesized logic
+     - 1.153
+     - 1.164
+     - +0.011
+   * - banks and port buffers
+     - 2.906
+     - 2.908
+     - +0.003
+
+Most of the rise is wire on a few busy nets, not the buffers themselves.
+Counted by the signal at the root of each buffer tree, trees rooted in
+synthesized logic gained 12.4 pF of wire (+0.229 mW) against 0.5 pF of
+pins, with 1,579 buffers against 1,539. The registers' fall is only the
+register output wire that now sits behind a repair buffer. Of 235 nets
+that grew by more than 300 µm (+0.55 mW, less 0.20 mW on nets that grew
+shorter), 97 mux outputs into the extractor, switching 18.4 times a
+microsecond, carry 0.30 mW, and 50 packer outputs into the write FIFO
+0.11 mW. The cause is the first global placement. Release 1.2 keeps the
+1,636 inner buffers of synthesis through it and runs it without the
+placer's repair, so each buffer holds its loads together and the busy mux
+logic lands away from its loads. Weighted by activity, the synthesized
+nets' half-perimeter is 5.3% longer after that placement at the same plain
+length, and the place stage's buffers on those long nets then carry 0.47 fF
+of wire per µm against 0.32 fF. Buffer internal power (buf_1 in place of
+inverter pairs, more hold cells) adds about 0.1 mW.
+
+The partition's core is frozen, so a cell saved buys no area, only its
+own power, and the choice of placement was made on power first. Three
+placements that keep the inner buffers out of the first global placement
+were built. The first (W1) failed a bank output's capacitance limit at
+15.980 mW. The second, which adds a second placement with the placer's own
+repair (W1), drew 15.875 mW with 417 more cells. Rebuilt on this release's
+flow (T46), it drew 16.001 mW against 16.006 mW with 486 more cells and
+failed a bank address's slew limit: the data nets lose about 0.2 mW, but
+the clock tree built on the new placement draws 0.14 to 0.16 mW more,
+since the gated branches come out heavier, and another set of extractor
+mux outputs is stretched. None of them saves more power than the clock
+tree's spread between layouts, so release 1.3 keeps release 1.2's
+placement and repair. What was not tried is a region that holds the
+extractor's mux logic next to its registers. The rows' decap cells add
+0.077 mW of leakage to each partition (section Fill and density).
+
+Spare cells
+-----------
+
+Each level carries groups of spare cells for later changes to the metal
+layers alone. A group holds one cell of each kind below, named
+``spare_G_KIND`` (group ``G``), with every input on a tie cell and every
+output open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+   * - ``sg13g2_inv_2``
+     - inversion, or a polarity fix in front of any other spare
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - any two-input function, with the inverter
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - a qualified term (and-or-invert, or-and-invert) in one stage, as the
+       design's enables and clears are built
+   * - ``sg13g2_mux2_2``
+     - a changed select or a bypass
+   * - ``sg13g2_buf_4``
+     - a long or branched net, or the output of the group's weaker cells
+   * - ``sg13g2_sdfrbpq_1``
+     - a register stage, with reset and scan inputs like every flop of the
+       design
+
+The library has no or-and-invert gate of drive 2, so ``sg13g2_o21ai_1``
+drives a long net through the group's buffer.
+
+Reach
+~~~~~
+
+A group must lie close enough to every register of its level that a
+change can route to a spare and back without a new buffer. At the slow
+corner, with an input transition of 0.17 ns, the weakest outputs of the
+mix other than ``sg13g2_o21ai_1`` reach 1.0 ns of delay or transition at
+these loads (the kit's slow Liberty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Load at 1.0 ns transition
+     - Load at 1.0 ns delay
+   * - ``sg13g2_sdfrbpq_1`` Q
+     - 0.158 pF
+     - 0.146 pF
+   * - ``sg13g2_a21oi_2`` Y
+     - 0.154 pF
+     - 0.189 pF
+   * - ``sg13g2_nor2_2`` Y
+     - 0.156 pF
+     - 0.193 pF
+
+Of 0.146 pF, two input pins take about 0.010 pF, which leaves 0.136 pF of
+wire, or 786 µm at the platform's 0.173 fF/µm. A route to the spare and
+back is twice the Manhattan distance, and 30% is allowed for detours on
+the routed layers, so the reach is 786 / 2 / 1.3 = 302 µm. The wire's own
+delay at that length is about 0.1 ns. The reach is set to 300 µm at both
+levels (``spare_reach``), which is about a tenth of the 9.708 ns period
+spent on the spare and its wire.
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl`` places the groups at the place stage, after detailed
+placement and before the clock tree. The groups sit on a checkerboard of
+lattice points ``spare_pitch`` apart, taking every point whose column and
+row add up to an even number, so that each group serves a diamond of
+Manhattan radius ``spare_pitch``. Of the spots within a quarter pitch of a
+point that lie on a row and at least 10 µm from a bank, a partition or a
+placement blockage, the one with the least placed cell area in the 60 µm
+around it is taken, as the placement's measure of routing demand. Where a
+register then still lies further than nine tenths of the reach from every
+group, a group is added at that register, until none is left. The cells
+of a group are legalized alone into free sites near their spot, with every
+other cell locked, so that the spares move none of the placed design.
+
+Each group's inputs go to one tie net, which the tie clusters of
+``flow/ties.tcl`` cut into ties of at most eight loads, about four a
+group. The gates are set dont_touch, so that no repair removes or resizes
+them. The flip-flops are not, since the tree builder stops on a
+dont_touch flop. Their clock pin is tied low and their reset pin high, and
+their scan enable and scan input are tied low, so they are off the clock
+tree and out of the scan chains. On the tree, each spare flop would take a
+clock pin and a leaf load at every cycle and the tree builder would balance
+it, for a register that may never be used. A change that uses one must
+connect its clock pin to a leaf net of the tree near the group, whose
+fanout limit is eight, and accept the leaf's added load, and connect its
+reset pin to the level's reset net.
+
+The partition's pitch is the reach itself. The top's registers lie in the
+300 µm spine, so its pitch of 140 µm is set by the count of about 1% of
+its placed cells rather than by the reach.
+
+.. list-table:: Spare cells as built (T45, the layouts of R5)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Their tie cells
+     - Worst register to a group
+   * - partition
+     - 29 (16 on the lattice)
+     - 232
+     - 116
+     - 259 µm
+   * - top
+     - 47 (all on the lattice)
+     - 376
+     - 188
+     - 193 µm
+
+``scripts/check_floorplan.py`` checks every group's mix, every spare
+input's tie and every register's distance to a group on the placed DEF,
+and fails with a reach of 150 µm (``make check-floorplan-bad``). At the top,
+the route stage reports the groups against the global route's congestion:
+in T45, 6 of the 47 lie within 30 µm of a gcell over its adjusted capacity,
+all with free tracks. ``scripts/cell_classes.py`` counts the spares and
+their ties as a class of their own, so the counts without spares stand
+beside the sign-off command's ``placed_cells``, which includes them.
+
+Fill and density
+----------------
+
+The kit's density rules ask, over the whole layout, for 35% to 55% of
+Activ, at least 15% of GatPoly, 35% to 60% of each of Metal1 to Metal5,
+and 25% to 70% of TopMetal1 and TopMetal2, and, in every window of
+800 x 800 µm, 25% to 65% of Activ and 25% to 75% of each of Metal1 to
+Metal5. Drawn shapes and fill (datatype 22) count alike. Each level draws
+its own fill, so that each GDS passes the rules as it is handed over.
+
+Rows
+~~~~
+
+The rows hold decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``)
+wherever no logic stands, and filler cells only in the gaps of one or two
+sites. They are placed before detailed routing, so that the routes keep
+their Metal1 spacing to them. The sign-off command allows no device layer
+of fill over a cell, and the rows cover most of each level, so the rows'
+own cells must carry the Activ density: with plain filler cells the
+partition's GDS held 31.2% of Activ, and with decap cells 36.8%.
+
+Fill shapes
+~~~~~~~~~~~
+
+``flow/fill.py`` adds the fill to each level's GDS, in the level's own top
+cell, after the GDS is streamed from the routed database. It works in tiles
+of about 200 µm on a grid of squares, from which it takes away the sized
+shapes of the same layer, the layers that the kit's rules keep fill away
+from, and the keep-outs below. It starts with a space of 2 µm to the
+layer's own shapes (5 µm on TopMetal1 and TopMetal2) and narrows it to the
+kit's least only in tiles that stay under the target density, so that
+signal wires see little of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pieces
+     - Space to the layer's shapes
+     - Drawn at
+   * - Metal1 to Metal5
+     - pieces up to 4.4 x 3.18 µm on a 5.0 x 3.78 µm grid, 0.6 µm apart
+     - 2.0 µm, or 1.0 µm where a tile stays under 45%
+     - both levels; at the top outside the partitions
+   * - TopMetal1, TopMetal2
+     - pieces up to 9 x 9 µm on a 12 µm grid, 3.0 µm apart
+     - 5.0 µm, or 3.0 µm where a tile stays under 30%
+     - the top, over the partitions too
+   * - Activ
+     - pieces up to 4.4 µm on a 5 µm grid, 0.6 µm apart
+     - 1.0 µm, and 1.1 µm to GatPoly and contacts
+     - outside every cell's outline: the die's margins and the channels
+
+Fill stays out of each bank and 10 µm around it on the layers that the
+bank draws (Activ to Metal4; Metal5 is filled over the banks, where the
+partition's straps already cross them), out of 5 µm around each signal
+pin of the level, and 2 µm inside the die's edge. Each piece is a
+rectangle: a piece that the keep-outs bend is cut into rectangles, each
+drawn 0.21 µm in on every side, since the kit's extra rules measure the
+least width of a bent piece across its inner corner. GatPoly gets no fill,
+since the cells give each level more than the 15% that the rules ask. At
+the top, Metal1 to Metal5 and Activ stay 5 µm clear of each partition,
+which carries its own fill.
+
+TopMetal1 and TopMetal2 over the partitions belong to the top, as the
+plan has it. The top's straps on both layers cross the partitions, 10 µm
+wide every 100 µm, its routes use both layers there where the spine has no
+room (235 mm in R3, up to 900 µm in from the partitions' pin edges), and
+the top fills both layers over the whole die. The partition's GDS alone
+therefore holds no TopMetal1 or TopMetal2, and the kit's global rules TM1.c
+and TM2.c, which the sign-off command also applies to the partition's GDS,
+fail there (0% against 25%); the top's run judges them on the merged GDS.
+Three layouts in which the partition filled one band of each 100 µm
+between the top's straps, and the top kept its routes off the bands, all
+failed the top's global routing (T47 to T49), so these two rules stand in
+``signoff/pending``.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+The sign-off command extracts the routed database, which holds no fill,
+so its slacks leave the fill out; so do the hand-off's SPEF and Liberty
+views. ``make fill-timing`` measures the fill's effect on each level: it
+reads the fill of the level's GDS (``scripts/fill_boxes.py``), adds every
+rectangle to the database as one grounded net, which is the most that
+floating fill can add, extracts again with the finish stage's rules, and
+reports the worst setup and hold at the slow and fast corners without and
+with it (``scripts/fill_timing.tcl``). ``make flat-timing-fill`` then runs
+the flat timing across the hierarchy on both levels' SPEF with fill. The
+top's TopMetal1 and TopMetal2 fill over the partitions is extracted with
+the top, which sees the partitions' abstracts, so its coupling to the
+partitions' Metal5 is in neither level. The figures of R5:
+
+Flat timing on R5's layouts: setup +0.588 ns without fill and +0.520 ns with it at the slow corner, hold +0.101 ns and +0.105 ns at the fast corner, insertion 4.716 ns and 4.777 ns, skew 0.293 ns and 0.256 ns. On T45's layouts with the first fill, each level on its own: partition setup -0.009 ns and hold +0.004 ns, top setup -0.065 ns and hold -0.001 ns.
+
+Fill in a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill is drawn in the GDS alone, so the database of a later change
+holds none, and its router sees only the design's own wires. A change to
+the metal layers is made on the routed database (the ECO stage's flow:
+incremental global routing, the spares connected, the touched nets'
+wires destroyed and routed again), and the GDS is streamed again from it.
+``flow/fill.py`` then clears every fill layer of the new GDS and draws it
+anew. Each tile's fill depends only on the shapes within the tile and a
+few micrometres around it, so the fill comes out the same except in the
+tiles that the changed wires cross, and it keeps its space to the new
+wires there. Activ and GatPoly fill depend on the cells alone, which a
+metal-only change does not move, so they come out the same. An exclusive
+or of the fill layers of the two GDS files shows the tiles that changed,
+and the density rules are run again on the new GDS.
+
 As built
 --------
 

@@ -45,7 +45,7 @@ place: placed
 
 # fill in a level's own top cell: $(1) GDS, $(2) output, $(3) log
 define fill_gds
-	klayout -zz -r flow/fill.py -rd in=$(1) -rd out=$(2) > $(3) 2>&1 || { tail -20 $(3); rm -f $(2); exit 1; }
+	klayout -zz -r flow/fill.py -rd in=$(1) -rd out=$(2) -rd straps=flow/partition_straps.txt > $(3) 2>&1 || { tail -20 $(3); rm -f $(2); exit 1; }
 	tail -1 $(3)
 endef
 
@@ -117,7 +117,7 @@ $(PART)/final.odb: $(PART)/finish.sum $(PART)/8_eco.odb
 	$(call layout,flow/finish.tcl,$(PART)/logs/9_finish.log,$(PART_STEP) FLOW_ROUTED=8_eco)
 $(PART)/merged.gds: $(PART)/final.odb flow/merge_gds.py
 	$(call merge_gds,$(PART)/final.def,$@,$(PART)/logs/9_gds.log,$(KIT_LEFS),$(KIT_GDS))
-$(PART)/final.gds: $(PART)/merged.gds flow/fill.py
+$(PART)/final.gds: $(PART)/merged.gds flow/fill.py flow/partition_straps.txt
 	$(call fill_gds,$<,$@,$(PART)/logs/9_fill.log)
 
 clean:
@@ -161,7 +161,7 @@ $(TOP)/scan.sum: $(TOP)/2_floorplan.odb flow/scan_swap.tcl $(KIT_TCL) FORCE
 $(TOP)/3_scan.odb: $(TOP)/scan.sum $(TOP)/2_floorplan.odb
 	$(call layout,flow/scan_swap.tcl,$(TOP)/logs/3_scan.log,$(TOP_STEP) FLOW_FROM=2_floorplan FLOW_TO=3_scan)
 
-$(TOP)/grid.sum: $(TOP)/3_scan.odb flow/rcw_top/grid.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+$(TOP)/grid.sum: $(TOP)/3_scan.odb flow/rcw_top/grid.tcl flow/rcw_top/settings.tcl flow/partition_straps.txt $(KIT_TCL) FORCE
 	$(call checksum)
 $(TOP)/4_grid.odb: $(TOP)/grid.sum $(TOP)/3_scan.odb
 	$(call layout,flow/rcw_top/grid.tcl,$(TOP)/logs/4_grid.log,$(TOP_STEP))
@@ -203,7 +203,7 @@ $(TOP)/final.odb: $(TOP)/finish.sum
 	$(call layout,flow/finish.tcl,$(TOP)/logs/9_finish.log,$(TOP_STEP) FLOW_ROUTED=8_eco)
 $(TOP)/merged.gds: $(TOP)/final.odb $(PART)/final.gds flow/merge_gds.py
 	$(call merge_gds,$(TOP)/final.def,$@,$(TOP)/logs/9_gds.log,$(KIT_LEFS) $(PART)/rcw_part.lef,$(KIT_GDS) $(PART)/final.gds)
-$(TOP)/final.gds: $(TOP)/merged.gds flow/fill.py
+$(TOP)/final.gds: $(TOP)/merged.gds flow/fill.py flow/partition_straps.txt
 	$(call fill_gds,$<,$@,$(TOP)/logs/9_fill.log)
 
 # sign-off of both levels from their GDS, the partition first, since the top's check of levels reads its run

@@ -27,8 +27,9 @@ set logic_strap_width 2.0
 set logic_strap_pitch 50.0
 set spine_strap_width 2.0
 set spine_strap_pitch 37.8
+# TopMetal1 and TopMetal2 straps: this width outside the partitions; their places, and their widths over the
+# partitions, come from flow/partition_straps.txt
 set top_strap_width 10.0
-set top_strap_pitch 100.0
 set bus_width 30.0
 set bus_spacing 5.0
 

@@ -1137,17 +1137,43 @@ the top, Metal1 to Metal5 and Activ stay 5 µm clear of each partition,
 which carries its own fill.
 
 TopMetal1 and TopMetal2 over the partitions belong to the top, as the
-plan has it. The top's straps on both layers cross the partitions, 10 µm
-wide every 100 µm, its routes use both layers there where the spine has no
-room (235 mm in R3, up to 900 µm in from the partitions' pin edges), and
-the top fills both layers over the whole die. The partition's GDS alone
-therefore holds no TopMetal1 or TopMetal2, and the kit's global rules TM1.c
-and TM2.c, which the sign-off command also applies to the partition's GDS,
-fail there (0% against 25%); the top's run judges them on the merged GDS.
-Three layouts in which the partition filled one band of each 100 µm
-between the top's straps, and the top kept its routes off the bands, all
-failed the top's global routing (T47 to T49), so these two rules stand in
-``signoff/pending``.
+plan has it: its supply straps cross the partitions and its routes use
+both layers there where the spine has no room (235 mm in R3, up to 900 µm
+in from the partitions' pin edges). The kit's global rules TM1.c and TM2.c
+ask for 25% of each layer, and the sign-off command applies them to the
+partition's GDS alone too, which drew neither layer in release 1.2 (0%).
+Fill in bands between the top's straps, with the top's routes kept off the
+bands, failed the top's global routing three times (T47 to T49), since
+each band took routing room on top of the straps'.
+
+The partition's share of these layers is therefore the top's own supply
+straps over it. ``flow/partition_straps.txt`` gives their centres and
+widths in the partition's coordinates: TopMetal1 north to south, 34 µm
+wide, 133.53 µm apart, and TopMetal2 east to west, 28 µm wide, 100 µm
+apart, the two supplies alternating. The step of TopMetal1 divides the
+distance between the two columns of partitions (2,136.48 µm = 16 x
+133.53 µm), and the TopMetal2 centres lie symmetric about the spine's
+centre line, so that all four placements, the southern two mirrored, see
+the same rectangles. ``flow/fill.py`` draws them, clipped to the outline,
+in the partition's GDS (25.8% of TopMetal1 and 27.8% of TopMetal2); the
+partition's database and abstract hold neither layer. The top's grid
+stage (``flow/rcw_top/grid.tcl``) takes the centres from the same file,
+stops if they fall on different places in the four partitions, draws its
+straps 10 µm wide on them, and widens each strap over each partition to
+the partition's rectangle, which must find exactly one strap of the top
+on its centre. In the merged GDS the two levels' shapes therefore
+coincide, the partition's copies join the top's supply nets, and the
+top's router sees the widened straps as its own wires. No strap is wider
+than 35 µm, above which the kit's rule Slt.i asks for slits. Against
+release 1.2's straps (10 µm every 50 µm on both layers), the top's global
+routing lost 1.5% of TopMetal2's capacity and gained 12.7% on TopMetal1,
+and the congestion that it leaves to the detailed router fell from 1,537
+to 1,005 (R5 against T52, runs/). A first try with straps every 50 µm on
+TopMetal2 and every 66.765 µm on TopMetal1 (T50) failed the top's global
+routing; the second (T51) had a TopMetal1 strap of 36 µm, which Slt.i
+would ask to slit.
+The top fills both layers over the partitions as well, keeping its space
+to the partitions' copies.
 
 Timing with fill
 ~~~~~~~~~~~~~~~~

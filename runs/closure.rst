@@ -817,7 +817,8 @@ partition bands of those layers between the top's straps (T47 to T49);
 each failed the top's global routing, against a total congestion of 1,552
 in T45, because the top routes on both layers up to 900 µm into every
 partition (doc/physical.rst, section Fill and density). TM1.c and TM2.c of
-the partition's GDS stand in ``signoff/pending``.
+the partition's GDS stood in ``signoff/pending`` through R5, and T50 to T52
+then gave the partition the top's own straps over it (below).
 
 .. list-table::
    :header-rows: 1
@@ -871,3 +872,58 @@ the partition's GDS stand in ``signoff/pending``.
      - 
      - 
      - the top's global routing fails; dropped
+   * - T50
+     - the partition's GDS carries the top's straps over it: TopMetal1 18 µm
+       every 66.765 µm, TopMetal2 14 µm every 50 µm
+     - 21,163
+     - 
+     - the top's global routing fails (total congestion 2,065)
+   * - T51
+     - TopMetal1 36 µm every 133.53 µm, TopMetal2 28 µm every 100 µm
+     - 21,163
+     - 
+     - routed (congestion 1,432); a TopMetal1 strap over 35 µm, which Slt.i
+       would ask to slit
+   * - T52
+     - TopMetal1 34 µm
+     - 21,163
+     - 
+     - routed (congestion 1,005); release 1.3's layouts
+
+R4 and R5 were release runs of the layouts of T45 (``c5ca7d4`` and
+``b6df815``). R4 was stopped once the kit's density deck failed two Metal2
+and Metal3 windows of the top (K3), which denser lower-metal fill mended.
+In R5 the partition came out SIGNOFF OPEN on its two pending density rows
+and the top SIGNOFF FAIL, since its drc's KLayout was killed at 17.4 GB
+(exit -9) while the extra-rules run D5 ran beside it, which was killed in
+turn, and its lvs found no clean run of the partition to take the
+partition's GDS from. Since then the top's runs go alone, at ``-j 4``.
+
+The partition's top layers (T50 to T52)
+---------------------------------------
+
+The sign-off command applies the kit's global rules TM1.c and TM2.c to the
+partition's GDS alone, and release 1.2's partition drew neither layer,
+while the top's straps crossed it 10 µm wide every 50 µm on both. These
+straps are metal that lies over the partition in the chip, so from T50 on
+the partition's GDS draws them too, clipped to its outline, and the top
+widens its own straps over each partition to the same rectangles
+(``flow/partition_straps.txt``; doc/physical.rst, section Fill and
+density). The partition's database and abstract are unchanged, so its
+layout and timing views are those of T45; only its GDS gains the copies.
+For the four placements to see one set of rectangles, the TopMetal1 step
+divides the distance between the two columns of partitions (2,136.48 µm,
+16 x 133.53 µm) and the TopMetal2 centres lie symmetric about the spine's
+centre line, since the southern partitions are mirrored. In T50 straps
+every 50 µm on TopMetal2, each widened to 14 µm, took 18% of that layer's
+capacity from the top's global router, which failed with a total
+congestion of 2,065 (1,061 on Metal5 in the spine, where the spine's
+TopMetal2 straps went from 6 to 7). Fewer, wider straps (T51: TopMetal2
+every 100 µm, 28 µm wide; TopMetal1 every 133.53 µm, 36 µm) took
+less room than release 1.2's, with 3 straps of 10 µm across the spine, and
+routed with a congestion of 1,432 against R5's 1,537. The kit's rule Slt.i
+asks for slits in metal over 35 x 35 µm, which its deck only checks where
+slits are drawn, so T52 narrowed TopMetal1 to 34 µm: 25.8% of the
+partition's TopMetal1 and 27.8% of its TopMetal2, against 25%, and a
+congestion of 1,005, with setup +0.630 ns and hold +0.100 ns at the top's
+ECO stage.

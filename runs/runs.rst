@@ -803,3 +803,63 @@ runs are in the files named in the last column.
      - top: M2Fil.h in 6 windows (20.6% to 24.5%), M3Fil.h in 1 (23.5%); partition: TM1.c, TM2.c
      - Metal1 to Metal3 fill made denser (b6df815)
      - closure.rst
+   * - R5
+     - both
+     - release run in a clean clone of b6df8155bd2d9024a396f76efca9b42df3306ae8 (make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6), with D5 and A6 beside it
+     - +0.845, +0.552
+     - 0
+     - +0.085, +0.082
+     - 
+     - partition: TM1.c, TM2.c (then pending); top: not counted
+     - partition SIGNOFF OPEN, 28 checks passed; top SIGNOFF FAIL: its drc's KLayout was killed at 17.4 GB (exit -9) while D5 ran beside it, and lvs found no clean run of the partition; own scripts passed (flat timing +0.588 and hold +0.101 ns, with fill +0.520 and +0.105)
+     - closure.rst
+   * - A6
+     - top
+     - strict antenna deck on R5's GDS (scripts/antenna_strict.sh)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - pass
+     - closure.rst
+   * - D5
+     - top
+     - sign-off command, --only drc with the kit's extra rules (signoff/rcw_top_drc.toml, -j 4), on R5's GDS
+     - 
+     - 
+     - 
+     - 
+     - not counted
+     - fail: KLayout killed (exit -9) in the fifth part of the extra rules after 6,197 s, with the main rules' run at 17 GB beside it; no verdict on the rules
+     - closure.rst
+   * - T50
+     - both
+     - the partition's GDS carries the top's TopMetal1 and TopMetal2 straps over it (flow/partition_straps.txt): TopMetal1 18 µm every 66.765 µm, TopMetal2 14 µm every 50 µm
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the top's global routing fails (GRT-0116) with a total congestion of 2,065 (Metal5 1,061, Metal3 615, TopMetal2 318): TopMetal2's capacity fell 18%
+     - closure.rst
+   * - T51
+     - both
+     - T50 with TopMetal1 36 µm every 133.53 µm and TopMetal2 28 µm every 100 µm
+     - +0.620
+     - 0
+     - +0.090
+     - 1,432 (0)
+     - 0
+     - routed; TopMetal1 straps of 36 µm over 35 µm, where Slt.i asks for slits; the partition's TM1.c and TM2.c 27.35% and 27.80% (kit density deck)
+     - closure.rst
+   * - T52
+     - both
+     - T51 with TopMetal1 34 µm (2aea2f2)
+     - +0.630
+     - 0
+     - +0.100
+     - 1,005 (0)
+     - 0
+     - routed; the partition's straps 25.8% and 27.8% of its outline; release 1.3's layouts
+     - closure.rst

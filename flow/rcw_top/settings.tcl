@@ -100,7 +100,9 @@ set clock_delay_cell sg13g2_buf_2
 set wide_spacing {TopMetal1 {2.5 5.0} TopMetal2 {2.5 5.0}}
 
 # timing ECO on the routed layout, against the corners' scaled wire loads (eco.tcl)
-set eco_setup_margin 0.30
+# The setup margin covers the fill's capacitance too, which no database holds: it took 0.091 ns from the top's worst
+# setup in T52 (make fill-timing), and in T53 the ECO's 0.30 ns left +0.317 ns at sign-off before the fill.
+set eco_setup_margin 0.45
 set eco_hold_margin 0.06
 set eco_cap_margin 5
 set eco_slew_margin 5

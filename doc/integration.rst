@@ -438,12 +438,18 @@ the routed database: metal fill on Metal1 to Metal5 in the partition, on
 Metal1 to Metal5 in the top's spine, channels and margins, and on
 TopMetal1 and TopMetal2 over the whole top, partitions included; Activ fill
 outside the cells; and decap cells in every free site of the rows. The
-kit's density rules pass on the top's merged GDS. The partition's GDS
-alone has no TopMetal1 or TopMetal2, which belong to the top, so the rules
-TM1.c and TM2.c fail there (section Open items at release). The chip must
-not add fill to either level. The sign-off extraction, and so the SPEF and
-Liberty views of the hand-off, leave the fill out; its effect on the worst
-paths is in the table below.
+partition's GDS also draws the top's TopMetal1 and TopMetal2 supply straps
+over it (24 µm every 89.02 µm north to south, 28 µm every 100 µm east to
+west, in its own frame; ``flow/partition_straps.txt``), which the top draws
+on the same rectangles, so the partition's GDS passes the kit's density
+rules on its own and its copies join the top's supply nets in the merged
+GDS. A partition placed anywhere else than the top's four places would
+need a top whose straps fall on the same rectangles. The kit's density
+rules pass on both levels' GDS (section Open items at release gives the
+run). The chip must not add fill to either level. The sign-off
+extraction, and so the SPEF and Liberty views of the hand-off, leave the
+fill out; its effect on the worst paths is in the Physical design
+document, section Timing with fill.
 
 Open items at release
 ---------------------
@@ -456,11 +462,10 @@ the top's on its check of levels, which needs the partition's PASS. The top's ru
 each with its figure, cause and attempts. What the chip team should know
 besides:
 
-* The partition's GDS holds no TopMetal1 or TopMetal2. The top's straps and
-  routes use both layers over the partitions, and the top's fill covers
-  them there, so the partition's GDS must be used inside the top's GDS, as
-  handed over, and not filled or judged for density on its own. The pad
-  ring and the package are outside every drop figure.
+* The partition's GDS holds copies of the top's TopMetal1 and TopMetal2
+  straps over it and nothing else on those layers; the top's routes and
+  fill use both layers between the straps. The pad ring and the package
+  are outside every drop figure.
 * The partition's timing models are written with its nominal extraction at
   every corner, so the top's own sign-off sees the partitions' arcs with
   nominal wire RC at the slow and fast corners; views written with the
@@ -481,10 +486,11 @@ besides:
   the partition's own wires below it, reads far more capacitance than the
   flow's, which sees the partition's abstract; in trials such nets reached
   up to 0.54 pF against the 0.30 pF limit (runs/closure.rst, T22 to T29).
-  R5's layout passes the electrical check, but a change to the top can
-  bring such nets back. The partitions' TopMetal1 and TopMetal2 stay open
-  to these routes, since filling them from the partition made the top's
-  global routing fail (runs/closure.rst, T47 to T49).
+  The released layout passes the electrical check, but a change to the top
+  can bring such nets back. The partitions' TopMetal1 and TopMetal2 stay
+  open to these routes between the straps, since filling them from the
+  partition made the top's global routing fail (runs/closure.rst, T47 to
+  T49).
 * The scan shift was simulated without timing, and no capture cycle or
   ATPG pattern was run; hold on the scan paths rests on the static timing
   of the shift mode.

@@ -1148,14 +1148,14 @@ each band took routing room on top of the straps'.
 
 The partition's share of these layers is therefore the top's own supply
 straps over it. ``flow/partition_straps.txt`` gives their centres and
-widths in the partition's coordinates: TopMetal1 north to south, 34 µm
-wide, 133.53 µm apart, and TopMetal2 east to west, 28 µm wide, 100 µm
+widths in the partition's coordinates: TopMetal1 north to south, 24 µm
+wide, 89.02 µm apart, and TopMetal2 east to west, 28 µm wide, 100 µm
 apart, the two supplies alternating. The step of TopMetal1 divides the
-distance between the two columns of partitions (2,136.48 µm = 16 x
-133.53 µm), and the TopMetal2 centres lie symmetric about the spine's
+distance between the two columns of partitions (2,136.48 µm = 24 x
+89.02 µm), and the TopMetal2 centres lie symmetric about the spine's
 centre line, so that all four placements, the southern two mirrored, see
 the same rectangles. ``flow/fill.py`` draws them, clipped to the outline,
-in the partition's GDS (25.8% of TopMetal1 and 27.8% of TopMetal2); the
+in the partition's GDS (27.3% of TopMetal1 and 27.8% of TopMetal2); the
 partition's database and abstract hold neither layer. The top's grid
 stage (``flow/rcw_top/grid.tcl``) takes the centres from the same file,
 stops if they fall on different places in the four partitions, draws its
@@ -1164,14 +1164,12 @@ the partition's rectangle, which must find exactly one strap of the top
 on its centre. In the merged GDS the two levels' shapes therefore
 coincide, the partition's copies join the top's supply nets, and the
 top's router sees the widened straps as its own wires. No strap is wider
-than 35 µm, above which the kit's rule Slt.i asks for slits. Against
-release 1.2's straps (10 µm every 50 µm on both layers), the top's global
-routing lost 1.5% of TopMetal2's capacity and gained 12.7% on TopMetal1,
-and the congestion that it leaves to the detailed router fell from 1,537
-to 1,005 (R5 against T52, runs/). A first try with straps every 50 µm on
-TopMetal2 and every 66.765 µm on TopMetal1 (T50) failed the top's global
-routing; the second (T51) had a TopMetal1 strap of 36 µm, which Slt.i
-would ask to slit.
+than 30 µm, above which the kit's rule Slt.c asks for slits (35 µm for
+Slt.i). Fewer, wider straps leave the top more routing room than many
+narrow ones: with TopMetal2 every 50 µm (T50) the top's global routing
+failed, and with the straps of release 1.3 (T54) it leaves a congestion of
+506 to the detailed router, against 1,537 with release 1.2's straps (10 µm
+every 50 µm on both layers, R5); runs/closure.rst gives the trials.
 The top fills both layers over the partitions as well, keeping its space
 to the partitions' copies.
 

@@ -887,8 +887,18 @@ then gave the partition the top's own straps over it (below).
    * - T52
      - TopMetal1 34 µm
      - 21,163
+     - 28,039
+     - routed (congestion 1,005); the partition's run R6 failed Slt.c.TM1
+   * - T53
+     - TopMetal1 24 µm every 89.02 µm
+     - 21,163
      - 
-     - routed (congestion 1,005); release 1.3's layouts
+     - routed (congestion 506); the top's setup +0.317 ns at sign-off
+   * - T54
+     - the top's ECO setup margin 0.45 ns
+     - 21,163
+     - 28,585
+     - setup +0.517 ns, hold +0.081 ns at sign-off; release 1.3's layouts
 
 R4 and R5 were release runs of the layouts of T45 (``c5ca7d4`` and
 ``b6df815``). R4 was stopped once the kit's density deck failed two Metal2
@@ -926,4 +936,27 @@ asks for slits in metal over 35 x 35 µm, which its deck only checks where
 slits are drawn, so T52 narrowed TopMetal1 to 34 µm: 25.8% of the
 partition's TopMetal1 and 27.8% of its TopMetal2, against 25%, and a
 congestion of 1,005, with setup +0.630 ns and hold +0.100 ns at the top's
-ECO stage.
+ECO stage. In the release run of these layouts (R6) the partition passed
+the density rules and every extra rule but one: the kit's extra rule
+Slt.c allows TopMetal1 30 µm wide without slits, and the partition's run,
+which takes the extra rules, marked all 16 straps (T51's 36 µm would have
+failed it too). R6 was stopped in the top's run. T53 drew TopMetal1 24 µm
+wide every 89.02 µm (24 steps between the columns; 27.3% of the
+partition), and routed with a congestion of 506. The top's sign-off slack
+then read +0.317 ns: the worst path is the core reset's synchronizer
+through a chain of the repair's ``sg13g2_buf_1`` into a recovery check in
+the width tables, which the ECO had taken only to its margin of 0.30 ns
+on its scaled wire loads. The fill takes up to 0.091 ns more from the
+top's worst setup (make fill-timing on T52), so the ECO's setup margin is
+now 0.45 ns (T54: +0.517 ns, hold +0.081 ns at sign-off, 14 cells changed
+by the ECO). T54's layouts are release 1.3's.
+
+The top's hold cells moved with each new placement: 804 in T45 (270 on
+the shift paths), 1,183 in T52 (605) and 1,664 in T54 (488 shift, 1,176
+functional: 553 into the response buffer's data pins, 284 on the ``dop_data``
+ports, 278 into ``u_input_port``). At
+the tree stage of T52 the repair found 716 ends under the margin, as in
+T45 (704), but inserted 1,057 cells against 703. The top's placed cells
+without spares rose from 27,867 (T45) to 28,585, within the goal of
+29,000 but above release 1.2's 28,372; the rise is hold repair
+(``signoff/pending``, goal_scan_hold_cells_top).

@@ -861,5 +861,35 @@ runs are in the files named in the last column.
      - +0.100
      - 1,005 (0)
      - 0
-     - routed; the partition's straps 25.8% and 27.8% of its outline; release 1.3's layouts
+     - routed; the partition's straps 25.8% and 27.8% of its outline
+     - closure.rst
+   * - R6
+     - both
+     - release run in a clean clone of b2bb2363febb3809d2916c68fc3e739243d50e38 (T52's layouts; make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4), stopped during the top's run
+     - +0.845
+     - 0
+     - +0.085
+     - 
+     - partition: 16 (Slt.c.TM1)
+     - partition SIGNOFF FAIL on Slt.c.TM1 alone (TopMetal1 straps of 34 µm, over the 30 µm that the kit allows without slits); density (TM1.c, TM2.c) and every other rule passed; the top's run stopped
+     - closure.rst
+   * - T53
+     - both
+     - T52 with TopMetal1 24 µm every 89.02 µm
+     - +0.317
+     - 0
+     - +0.081
+     - 506 (0)
+     - 0
+     - top's sign-off --only slack,electrical: setup +0.317 ns before the fill, under the +0.30 ns that the fill's 0.09 ns needs; worst path the core reset's recovery into the width tables
+     - closure.rst
+   * - T54
+     - top
+     - T53 with the top's ECO setup margin 0.45 ns (8dedb1c)
+     - +0.517
+     - 0
+     - +0.081
+     - 506 (0)
+     - 0
+     - top's sign-off --only slack,electrical: pass; 28,585 placed cells without spares, 1,664 hold cells (488 shift); release 1.3's layouts
      - closure.rst

@@ -898,7 +898,22 @@ then gave the partition the top's own straps over it (below).
      - the top's ECO setup margin 0.45 ns
      - 21,163
      - 28,585
-     - setup +0.517 ns, hold +0.081 ns at sign-off; release 1.3's layouts
+     - setup +0.517 ns, hold +0.081 ns at sign-off; R7: the top's LVS
+       fails on the copies
+   * - T55, T56
+     - the partition's own straps as its supply pins; the ECO repeated on
+       its own routes
+     - 21,328
+     - 
+     - partition hold +0.086 ns; the top's setup -0.016 ns on the reset's
+       recovery
+   * - T57 to T60
+     - the ECO removes rebuffer chains; capacitance margin 20%; blockages
+       beside the partitions' straps
+     - 21,328
+     - 28,702
+     - pass at sign-off (--only slack,electrical); the top's setup +0.238 ns;
+       release 1.3's layouts
 
 R4 and R5 were release runs of the layouts of T45 (``c5ca7d4`` and
 ``b6df815``). R4 was stopped once the kit's density deck failed two Metal2
@@ -949,7 +964,7 @@ the width tables, which the ECO had taken only to its margin of 0.30 ns
 on its scaled wire loads. The fill takes up to 0.091 ns more from the
 top's worst setup (make fill-timing on T52), so the ECO's setup margin is
 now 0.45 ns (T54: +0.517 ns, hold +0.081 ns at sign-off, 14 cells changed
-by the ECO). T54's layouts are release 1.3's.
+by the ECO).
 
 The top's hold cells moved with each new placement: 804 in T45 (270 on
 the shift paths), 1,183 in T52 (605) and 1,664 in T54 (488 shift, 1,176
@@ -960,3 +975,58 @@ T45 (704), but inserted 1,057 cells against 703. The top's placed cells
 without spares rose from 27,867 (T45) to 28,585, within the goal of
 29,000 but above release 1.2's 28,372; the rise is hold repair
 (``signoff/pending``, goal_scan_hold_cells_top).
+
+R7 and the partition's own straps (T55 to T60)
+----------------------------------------------
+
+R7 ran the release on T54's layouts. The partition's runs passed, whole and
+``--release``, with the density rules and the extra rules. The top's whole
+run passed every check but one, its drc with the density rules included
+(2,140 s at ``-j 4``, alone on the machine) and its check of levels among
+them: lvs failed ``macro/rcw_part`` with 152 faults, one for each strap of
+the top over a partition, each "a wire touches its inner TopMetal1" (or
+TopMetal2). The copies in the partition's GDS are metal inside the
+partition that is not one of its pins, and the command holds the top's
+wires off such metal. R7 was stopped in the top's ``--release`` run. The
+strict antenna deck passed on R7's GDS (A7).
+
+From T55 the straps are the partition's own: its grid draws them on the
+same places, joins them to its Metal5 by its own vias, and makes them its
+supply pins, and its abstract keeps only those pins on TopMetal1 and
+TopMetal2, so that the top still routes over the partitions between them.
+pdngen stops the top's straps short of a partition, since it takes the
+partition's straps for obstructions, so the top's grid stage draws a piece
+of its strap from each end of every partition strap to the top's strap
+beyond it, and checks the nets (TopMetal1 starts with VSS in the partition,
+TopMetal2 with VDD, as the top's pattern gives). The top's grid, macros,
+power and drop checks passed on it (sign-off ``--only``), although the
+flow's own ``check_power_grid`` lists the partitions' pins as unconnected,
+since it joins a macro's pins only through vias.
+
+The partition's layout changed with its new vias and straps, which its own
+extraction now sees above its Metal5 wires: its setup fell from +0.845 ns
+to +0.586 ns, and its ECO left a bank data input at +0.020 ns of hold after
+the routes, -0.015 ns at sign-off (T55). The ECO stage now repeats on its
+own routes, up to three rounds, while the fast corner's hold lies more than
+5 ps under its margin or the slow corner's setup more than 20 ps under
+its margin: the second round took the partition to +0.110 ns in its own
+view and +0.086 ns at sign-off (T56). A margin of 0.15 ns at once instead
+added 420 hold cells and still left +0.030 ns. At the top, T56's new
+placement left the core reset's recovery into the response buffer at
+-0.016 ns, through chains of ``sg13g2_buf_1`` rebuffer cells that the
+repairs of the earlier stages had strung on the reset's fan-out and that
+the ECO's repair left alone. The ECO now removes the rebuffer cells on paths
+under its setup margin before its repairs, which buffer those nets again
+(T57, +0.318 ns; T58 with a second round, +0.528 ns). Upsizing those
+buffers to drive 4 in place made the path slower, 0.01 ns in the flow's
+view, and was dropped. T58 then failed the electrical check on one
+partition output, ``u_part2/rsp_data[35]``, 345 fF at sign-off against
+300 fF, on a net that crosses a partition beside its straps: the sign-off
+extraction sees the partition's straps, the flow's sees only their pins in
+the abstract. A capacitance margin of 20% in the ECO (T59) put a buffer on
+the net that read 375 fF in turn, so T60 gave the partitions' straps the
+routing blockages that the top's own wide supply wires have (5 µm of space
+on both layers, ``wide_spacing``): the electrical check passed, and the
+top's setup came out at +0.238 ns, hold +0.075 ns, at sign-off. That setup
+misses the +0.30 ns margin, before the fill's share (``signoff/pending``).
+T60's layouts are release 1.3's candidate, run in R8.

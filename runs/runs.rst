@@ -891,5 +891,95 @@ runs are in the files named in the last column.
      - +0.081
      - 506 (0)
      - 0
-     - top's sign-off --only slack,electrical: pass; 28,585 placed cells without spares, 1,664 hold cells (488 shift); release 1.3's layouts
+     - top's sign-off --only slack,electrical: pass; 28,585 placed cells without spares, 1,664 hold cells (488 shift)
      - closure.rst
+   * - A7
+     - top
+     - strict antenna deck on R7's GDS (scripts/antenna_strict.sh, in R7's clone)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - pass, 1,460 s
+     - closure.rst
+   * - R7
+     - both
+     - release run in a clean clone of 8dedb1cbc83bea967355def3ac33f29a8434eea2 (T54's layouts; make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4), stopped in the top's --release run
+     - +0.845, +0.517
+     - 0
+     - +0.085, +0.081
+     - 
+     - 0 at both levels (density included)
+     - partition SIGNOFF PASS, whole and --release (density and extra rules pass); top SIGNOFF FAIL on one item, lvs macro/rcw_part: 152 faults, each of the top's straps touching the partition's copy of it, metal inside the partition that is not a pin; the top's drc with density passed (2,140 s), and its levels
+     - closure.rst
+   * - T55
+     - both
+     - the partition's own TopMetal1 and TopMetal2 straps as its supply pins (its abstract keeps only the pins on those layers); the top joins them at their ends
+     - +0.586
+     - 0
+     - -0.015
+     - 1,214 (0)
+     - 0
+     - partition's sign-off --only slack,electrical: hold -0.015 ns on a bank data input (u_sram3 A_DIN[2]), which the ECO had left at +0.020 ns after its routes; the kit's density deck on the partition: TopMetal1 27.35%, TopMetal2 27.80%, every rule passes
+     - closure.rst
+   * - T56
+     - both
+     - T55 with the ECO stage repeated on its own routes while hold or setup stay under the margins
+     - +0.586, -0.016
+     - 0
+     - +0.086, +0.083
+     - 
+     - 0
+     - partition passes (ECO round 2: +0.110 ns in the flow); the top's setup -0.016 ns at sign-off on the core reset's recovery into the response buffer, through chains of the repair's rebuffer cells that the ECO's repair leaves alone
+     - closure.rst
+   * - T57
+     - top
+     - T56 with the ECO first removing the rebuffer cells on paths under the setup margin, so that its repairs buffer those nets again
+     - +0.318
+     - 0
+     - +0.083
+     - 
+     - 0
+     - top's sign-off --only slack,electrical: setup +0.318 ns; the ECO had stopped at +0.38 ns in its own view, 0.07 ns short of its margin
+     - closure.rst
+   * - T58
+     - top
+     - T57 with the ECO repeated until setup is within 20 ps of its margin (two rounds)
+     - +0.528
+     - 0
+     - +0.083
+     - 
+     - 0
+     - electrical fail: u_part2/rsp_data[35] drives 345 fF at sign-off against 300 fF, on a net that crosses a partition
+     - closure.rst
+   * - T59
+     - top
+     - T58 with the top's ECO capacitance margin 20%
+     - +0.530
+     - 0
+     - +0.083
+     - 
+     - 0
+     - electrical fail: the buffer that the ECO put on that net drives 375 fF at sign-off, where the flow's extraction read under 240 fF
+     - closure.rst
+   * - T60
+     - both
+     - T59 with routing blockages beside the partitions' TopMetal1 and TopMetal2 straps, as beside the top's own wide supply wires (e063012)
+     - +0.586, +0.238
+     - 0
+     - +0.086, +0.075
+     - 934 (0)
+     - 0
+     - top's sign-off --only slack,electrical: pass; partition 21,328 and top 28,702 placed cells without spares, the top's hold cells 1,978 (637 shift); release 1.3's layouts, whose top setup misses the +0.30 ns margin
+     - closure.rst
+   * - R8
+     - both
+     - release run in a clean clone of e063012bbc8865964732f46ca159f0d26ee5655d (T60's layouts; make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4), from 19:11 UTC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - running when these records were written; release_r8.txt holds its outcome where it was read
+     - release_r8.txt

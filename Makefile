@@ -45,7 +45,7 @@ place: placed
 
 # fill in a level's own top cell: $(1) GDS, $(2) output, $(3) log
 define fill_gds
-	klayout -zz -r flow/fill.py -rd in=$(1) -rd out=$(2) > $(3) 2>&1 || { tail -20 $(3); rm -f $(2); exit 1; }
+	klayout -zz -r flow/fill.py -rd in=$(1) -rd out=$(2) -rd straps=flow/partition_straps.txt > $(3) 2>&1 || { tail -20 $(3); rm -f $(2); exit 1; }
 	tail -1 $(3)
 endef
 
@@ -76,7 +76,7 @@ $(PART)/scan.sum: $(PART)/2_floorplan.odb flow/scan_swap.tcl $(KIT_TCL) FORCE
 $(PART)/3_scan.odb: $(PART)/scan.sum $(PART)/2_floorplan.odb
 	$(call layout,flow/scan_swap.tcl,$(PART)/logs/3_scan.log,$(PART_STEP) FLOW_FROM=2_floorplan FLOW_TO=3_scan)
 
-$(PART)/grid.sum: $(PART)/3_scan.odb flow/rcw_part/grid.tcl flow/rcw_part/settings.tcl flow/partition_straps.txt $(KIT_TCL) FORCE
+$(PART)/grid.sum: $(PART)/3_scan.odb flow/rcw_part/grid.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(PART)/4_grid.odb: $(PART)/grid.sum $(PART)/3_scan.odb
 	$(call layout,flow/rcw_part/grid.tcl,$(PART)/logs/4_grid.log,$(PART_STEP))
@@ -117,7 +117,7 @@ $(PART)/final.odb: $(PART)/finish.sum $(PART)/8_eco.odb
 	$(call layout,flow/finish.tcl,$(PART)/logs/9_finish.log,$(PART_STEP) FLOW_ROUTED=8_eco)
 $(PART)/merged.gds: $(PART)/final.odb flow/merge_gds.py
 	$(call merge_gds,$(PART)/final.def,$@,$(PART)/logs/9_gds.log,$(KIT_LEFS),$(KIT_GDS))
-$(PART)/final.gds: $(PART)/merged.gds flow/fill.py
+$(PART)/final.gds: $(PART)/merged.gds flow/fill.py flow/partition_straps.txt
 	$(call fill_gds,$<,$@,$(PART)/logs/9_fill.log)
 
 clean:
@@ -186,7 +186,7 @@ $(TOP)/cts.sum: $(TOP)/6_place.odb constraints/rcw_top.sdc flow/cts.tcl flow/rcw
 $(TOP)/7_cts.odb: $(TOP)/cts.sum
 	$(call layout,flow/cts.tcl,$(TOP)/logs/7_cts.log,$(TOP_STEP))
 
-$(TOP)/route.sum: $(TOP)/7_cts.odb constraints/rcw_top.sdc flow/route.tcl flow/rcw_top/antennas.tcl flow/rcw_top/settings.tcl flow/partition_straps.txt $(KIT_TCL) FORCE
+$(TOP)/route.sum: $(TOP)/7_cts.odb constraints/rcw_top.sdc flow/route.tcl flow/rcw_top/antennas.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(TOP)/8_route.odb: $(TOP)/route.sum
 	$(call layout,flow/route.tcl,$(TOP)/logs/8_route.log,$(TOP_STEP))
@@ -203,7 +203,7 @@ $(TOP)/final.odb: $(TOP)/finish.sum
 	$(call layout,flow/finish.tcl,$(TOP)/logs/9_finish.log,$(TOP_STEP) FLOW_ROUTED=8_eco)
 $(TOP)/merged.gds: $(TOP)/final.odb $(PART)/final.gds flow/merge_gds.py
 	$(call merge_gds,$(TOP)/final.def,$@,$(TOP)/logs/9_gds.log,$(KIT_LEFS) $(PART)/rcw_part.lef,$(KIT_GDS) $(PART)/final.gds)
-$(TOP)/final.gds: $(TOP)/merged.gds flow/fill.py
+$(TOP)/final.gds: $(TOP)/merged.gds flow/fill.py flow/partition_straps.txt
 	$(call fill_gds,$<,$@,$(TOP)/logs/9_fill.log)
 
 # sign-off of both levels from their GDS, the partition first, since the top's check of levels reads its run

@@ -54,109 +54,78 @@ read_corner_parasitics $build/eco_before
 report_corners
 report_check_types -max_slew -max_capacitance -violators
 
-# The repair works on the routes as they were, and the nets that it touches are routed again, so an end that it
-# padded to the margin can come out under it. The stage repeats, on the new routes, up to three rounds, while the
-# fast corner's worst hold lies more than 5 ps under its margin or the slow corner's setup more than 20 ps under
-# its margin.
-for {set round 1} {$round <= 3} {incr round} {
-  puts "eco: round $round"
-  remove_fillers
-  set before [cell_states]
-  set before_nets [dict create]
-  foreach inst [$block getInsts] {
-    dict set before_nets [$inst getName] [lmap iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      expr {$net eq "NULL" || [$net isSpecial] ? [continue] : [$net getName]}
-    }]
-  }
-  global_route -start_incremental
-  # The place and route stages' repairs can string chains of rebuffer cells on a wide fan-out, such as a reset's,
-  # and leave a path through them under the margin, which the repair below does not take apart: the rebuffer
-  # cells on paths under the setup margin at the slow corner go, and the repairs buffer those nets again.
-  set chained [dict create]
-  foreach end [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$eco_setup_margin - 0.1}] \
-      -group_path_count 200 -endpoint_path_count 1] {
-    foreach point [get_property $end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      set name [get_property [get_cells -of_objects $pin] full_name]
-      if {[string match rebuffer* $name]} { dict set chained $name 1 }
-    }
-  }
-  if {[dict size $chained]} { remove_buffers {*}[dict keys $chained] }
-  puts "eco: [dict size $chained] rebuffer cells on paths under the setup margin removed"
-  repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
-  repair_hold $eco_hold_margin -skip_cell_moves -skip_last_gasp
+remove_fillers
+set before [cell_states]
+set before_nets [dict create]
+foreach inst [$block getInsts] {
+  dict set before_nets [$inst getName] [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" || [$net isSpecial] ? [continue] : [$net getName]}
+  }]
+}
+global_route -start_incremental
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
+repair_hold $eco_hold_margin -skip_cell_moves -skip_last_gasp
 
-  # only new and resized cells move in legalization
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    } else {
-      lappend changed $inst
-    }
+# only new and resized cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend changed $inst
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
-  check_placement -verbose
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
 
-  # nets of every cell that is new, resized or moved, and of removed cells, lose their wires and are routed again
-  set after [cell_states]
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
+# nets of every cell that is new, resized or moved, and of removed cells, lose their wires and are routed again
+set after [cell_states]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
-  set removed [llength [lmap name [dict keys $before] { expr {[dict exists $after $name] ? [continue] : $name} }]]
-  foreach name [dict keys $before] {
-    if {[dict exists $after $name]} continue
-    foreach net_name [dict get $before_nets $name] {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL"} { dict set touched $net_name $net }
-    }
+}
+set removed [llength [lmap name [dict keys $before] { expr {[dict exists $after $name] ? [continue] : $name} }]]
+foreach name [dict keys $before] {
+  if {[dict exists $after $name]} continue
+  foreach net_name [dict get $before_nets $name] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} { dict set touched $net_name $net }
   }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts [format "eco: %d cells new, resized or moved, %d removed, %d nets routed again" \
-    [llength $changed] $removed [dict size $touched]]
-  set round_changes [expr {[llength $changed] + $removed}]
-  global_route -end_incremental
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts [format "eco: %d cells new, resized or moved, %d removed, %d nets routed again" \
+  [llength $changed] $removed [dict size $touched]]
+global_route -end_incremental
 
-  filler_placement $fillers
+filler_placement $fillers
+global_connect
+detailed_route -output_drc $build/logs/8_eco_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $build/logs/8_eco_antenna.rpt]
+if {$antennas} {
+  repair_antennas $antenna_cell
   global_connect
   detailed_route -output_drc $build/logs/8_eco_drc.rpt -verbose 1
   set antennas [check_antennas -report_file $build/logs/8_eco_antenna.rpt]
-  if {$antennas} {
-    repair_antennas $antenna_cell
-    global_connect
-    detailed_route -output_drc $build/logs/8_eco_drc.rpt -verbose 1
-    set antennas [check_antennas -report_file $build/logs/8_eco_antenna.rpt]
-  }
-  puts "eco: $antennas antenna violations"
-
-  read_corner_parasitics $build/eco_after
-  set worst_slacks [report_corners]
-  report_check_types -max_slew -max_capacitance -violators
-  set hold [dict get $worst_slacks fast hold]
-  set setup [dict get $worst_slacks slow setup]
-  if {$hold >= $eco_hold_margin - 0.005 && $setup >= $eco_setup_margin - 0.02} break
-  if {!$round_changes} { puts "eco: the round changed nothing"; break }
-  if {$round < 3} {
-    puts [format "eco: fast hold %.3f ns against a margin of %.3f ns, slow setup %.3f ns against %.3f ns, once more" \
-      $hold $eco_hold_margin $setup $eco_setup_margin]
-  }
 }
+puts "eco: $antennas antenna violations"
+
+read_corner_parasitics $build/eco_after
+report_corners
+report_check_types -max_slew -max_capacitance -violators
 file delete {*}[glob -nocomplain $build/eco_before*.spef $build/eco_after*.spef]
 
 save_stage $build/8_eco

@@ -3,7 +3,7 @@ import time
 
 import pya
 
-# klayout -zz -r flow/fill.py -rd in=final.gds -rd out=filled.gds
+# klayout -zz -r flow/fill.py -rd in=final.gds -rd out=filled.gds -rd straps=flow/partition_straps.txt
 started = time.time()
 layout = pya.Layout()
 layout.read(globals()["in"])
@@ -29,9 +29,9 @@ def shapes_on(layers, box):
 metal = dict(pitch=(5.0, 3.78), gap=0.6, width=1.0, spaces=[2.0, 1.0], target=0.45)
 # Metal1 to Metal3 come closer to the top's crowded spine, where windows that reach into it read under 25%
 lower_metal = dict(pitch=(5.0, 3.78), gap=0.45, width=1.0, spaces=[2.0, 1.0, 0.6], target=0.5)
-# TopMetal1 and TopMetal2 are filled at the top alone, over the partitions too, whose own shapes on these layers
-# are their supply straps: the top's routes cross the partitions between those straps.
-top_metal = dict(pitch=(12.0, 12.0), gap=3.0, width=5.0, spaces=[5.0, 3.0], target=0.3, top_only=True,
+# The top's fill on TopMetal1 and TopMetal2 reaches over the partitions too, whose own shapes on these layers are
+# copies of the top's straps (see the end of this script).
+top_metal = dict(pitch=(12.0, 12.0), gap=3.0, width=5.0, spaces=[5.0, 3.0], target=0.3, if_drawn=True,
                  over_partitions=True)
 rules = {
     "Activ": dict(layer=1, pitch=(5.0, 5.0), gap=0.6, width=1.0, spaces=[1.0], target=1.0,
@@ -68,21 +68,20 @@ if macros:
         box = found.inst_cell().bbox().transformed(found.trans() * found.inst_trans())
         macro_boxes.append((found.inst_cell(), box.enlarged(um(10.0), um(10.0))))
         found.next()
-
-# signal pins, layer by layer: a pin shape with a label other than a supply's, on its own layer (the supply
-# pins of the partition are long straps on TopMetal1 and TopMetal2, which must not join the signal pins below)
 keepout = pya.Region()
+
+# signal pins
+labels = pya.Texts()
+pins = pya.Region()
 for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    if info.datatype != 2:
-        continue
-    label_layer = layout.find_layer(info.layer, 25)
-    if label_layer is None:
-        continue
-    labels = pya.Texts(top.shapes(label_layer))
-    for name in supplies:
-        labels = labels.with_text(name, True)
-    keepout += pya.Region(top.shapes(index)).interacting(labels).sized(um(5.0))
+    datatype = layout.get_info(index).datatype
+    if datatype == 25:
+        labels.insert(top.shapes(index))
+    elif datatype == 2:
+        pins.insert(top.shapes(index))
+for name in supplies:
+    labels = labels.with_text(name, True)
+keepout += pins.interacting(labels).sized(um(5.0))
 keepout.merge()
 
 # partitions and cell outlines
@@ -105,7 +104,9 @@ for name, rule in rules.items():
     own = [index for index in layout.layer_indexes()
            if layout.get_info(index).layer == number and layout.get_info(index).datatype != 22]
 
-    if rule.get("top_only") and partition_cell is None:
+    # The top runs its TopMetal1 and TopMetal2 straps and wires over the partition, so these two layers are
+    # filled only at a level that routes them.
+    if rule.get("if_drawn") and all(top.bbox(index).empty() for index in own):
         continue
     others = [(layout.find_layer(layer, datatype), um(space)) for (layer, datatype), space in rule["others"].items()
               if layout.find_layer(layer, datatype) is not None]
@@ -195,8 +196,43 @@ for name, rule in rules.items():
     top.shapes(fill_layer).insert(placed_all)
     report.append((name, number, placed_all.count(), placed_all.area() * dbu * dbu))
 
+# The top's TopMetal1 and TopMetal2 straps over a partition (flow/partition_straps.txt), drawn in the partition's
+# GDS as well, clipped to its outline: its density rules then see the metal that lies over it in the chip. At the
+# top they coincide with the top's own straps, which the top widens to the same rectangles over each partition.
+straps_file = globals().get("straps")
+if not straps_file:
+    raise RuntimeError("fill: no straps file (-rd straps=...)")
+if top.name == partition:
+    layer_numbers = {"TopMetal1": 126, "TopMetal2": 134}
+    with open(straps_file) as handle:
+        for line in handle:
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if len(fields) != 5 or fields[0] not in layer_numbers or fields[1] not in ("vertical", "horizontal"):
+                raise RuntimeError(f"fill: can't read the straps line {line.strip()!r}")
+            name, direction = fields[0], fields[1]
+            first, step, width = (um(float(value)) for value in fields[2:])
+            vertical = direction == "vertical"
+            low, high = (chip.left, chip.right) if vertical else (chip.bottom, chip.top)
+            drawn_layer = layout.layer(layer_numbers[name], 0)
+            straps = pya.Region()
+            centre = first
+            while centre - width // 2 < high - low:
+                start, end = max(low, low + centre - width // 2), min(high, low + centre + width // 2)
+                if end > start:
+                    straps.insert(pya.Box(start, chip.bottom, end, chip.top) if vertical
+                                  else pya.Box(chip.left, start, chip.right, end))
+                centre += step
+            if not (pya.Region(top.shapes(drawn_layer)) & straps).is_empty():
+                raise RuntimeError(f"fill: the partition draws {name} where the top's straps run")
+            top.shapes(drawn_layer).insert(straps)
+            share = straps.area() / pya.Region(chip).area()
+            report.append((f"{name} straps", layer_numbers[name], straps.count(), straps.area() * dbu * dbu))
+            print(f"fill: {name} straps of the top, {straps.count()} shapes, {100 * share:.1f}% of the outline")
+
 layout.write(globals()["out"])
 for name, number, count, area in report:
-    print(f"fill: {name} {number}/22 {count} shapes {area:.0f} um2")
+    print(f"fill: {name} {number}/{0 if 'straps' in name else 22} {count} shapes {area:.0f} um2")
 memory = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
 print(f"fill: {globals()['out']} in {time.time() - started:.0f} s, {memory:.0f} MB")

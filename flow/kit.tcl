@@ -73,17 +73,14 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
 # worst setup and hold of each corner
 proc report_corners {} {
-  set worst_slacks [dict create]
   foreach corner [lmap scene [sta::scenes] { $scene name }] {
     foreach {check delay} {setup max hold min} {
       with_output_to_variable text { report_checks -path_delay $delay -scenes $corner -format slack_only }
       set slacks [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text]
       set worst [tcl::mathfunc::min {*}[lmap {line slack} $slacks { set slack }]]
       puts [format "timing: %s %s worst slack %.3f" $corner $check $worst]
-      dict set worst_slacks $corner $check $worst
     }
   }
-  return $worst_slacks
 }
 
 # hold repair against a margin
@@ -131,51 +128,4 @@ proc congestion_near {cells x y distance} {
     if {abs(($x0 + $x1) / 2 - $x) <= $distance && abs(($y0 + $y1) / 2 - $y) <= $distance} { incr sum $value }
   }
   return $sum
-}
-
-# TopMetal1 and TopMetal2 supply straps of a partition (flow/partition_straps.txt): layer -> direction, first,
-# step and width in um, in the partition's own frame
-proc read_partition_straps {path} {
-  set straps {}
-  set handle [open $path]
-  foreach line [split [read $handle] "\n"] {
-    set line [string trim [lindex [split $line "#"] 0]]
-    if {$line eq ""} continue
-    if {[llength $line] != 5 || [lindex $line 1] ni {vertical horizontal}} { error "grid: can't read the straps line '$line'" }
-    lassign $line layer direction first step width
-    dict set straps $layer [dict create direction $direction first $first step $step width $width]
-  }
-  close $handle
-  return $straps
-}
-
-# each strap of one layer over a partition instance: its centre, and its rectangle clipped to the instance (dbu)
-proc partition_straps {inst spec dbu} {
-  set box [$inst getBBox]
-  set orient [$inst getOrient]
-  if {$orient ni {R0 MX MY R180}} { error "grid: [$inst getName] is placed $orient" }
-  set vertical [expr {[dict get $spec direction] eq "vertical"}]
-  set first [expr {round([dict get $spec first] * $dbu)}]
-  set step [expr {round([dict get $spec step] * $dbu)}]
-  set half [expr {round([dict get $spec width] * $dbu) / 2}]
-  set low [expr {$vertical ? [$box xMin] : [$box yMin]}]
-  set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
-  set mirrored [expr {$vertical ? $orient in {MY R180} : $orient in {MX R180}}]
-  set straps {}
-  for {set centre $first} {$centre - $half < $high - $low} {incr centre $step} {
-    set a [expr {max(0, $centre - $half)}]
-    set b [expr {min($high - $low, $centre + $half)}]
-    if {$b <= $a} continue
-    if {$mirrored} {
-      lassign [list [expr {$high - $centre}] [expr {$high - $b}] [expr {$high - $a}]] middle from to
-    } else {
-      lassign [list [expr {$low + $centre}] [expr {$low + $a}] [expr {$low + $b}]] middle from to
-    }
-    if {$vertical} {
-      lappend straps [list $middle [list $from [$box yMin] $to [$box yMax]]]
-    } else {
-      lappend straps [list $middle [list [$box xMin] $from [$box xMax] $to]]
-    }
-  }
-  return $straps
 }

@@ -71,9 +71,7 @@ set wide_spacing {}
 # timing ECO on the routed layout, against the corners' scaled wire loads (eco.tcl): the detailed routes left a
 # memory data input at +0.036 ns of hold and one net over the capacitance limit at sign-off (T22). The sign-off
 # extraction later read a bank input's hold 15 ps under the ECO's and a bank output's load 6% over it (T43), so
-# both margins carry that much more. With the partition's own TopMetal1 and TopMetal2 straps (T55) the ECO at
-# 0.08 ns left a bank data input at +0.020 ns in its own final timing and -0.015 ns at sign-off, so the hold
-# margin is 0.15 ns.
+# both margins carry that much more.
 set eco_setup_margin 0.30
 set eco_hold_margin 0.08
 set eco_cap_margin 10

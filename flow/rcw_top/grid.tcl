@@ -11,9 +11,54 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# TopMetal1 and TopMetal2 straps: the partition's supply pins are its own straps on these layers
-# (flow/partition_straps.txt, flow/rcw_part/grid.tcl), so the top's straps run on the centres that it gives in each
-# of the four placements, meet them at the partitions' edges and lie on them over the partitions.
+# TopMetal1 and TopMetal2 straps over the partitions: the partition's GDS draws them too, as its share of these
+# layers (flow/partition_straps.txt, flow/fill.py), so the straps run on the centres that it gives in each of the
+# four placements, and are widened to its widths over each partition once pdngen has drawn them.
+proc read_partition_straps {path} {
+  set straps {}
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} continue
+    if {[llength $line] != 5 || [lindex $line 1] ni {vertical horizontal}} { error "grid: can't read the straps line '$line'" }
+    lassign $line layer direction first step width
+    dict set straps $layer [dict create direction $direction first $first step $step width $width]
+  }
+  close $handle
+  return $straps
+}
+
+# each strap of one layer over a partition instance: its centre, and its rectangle clipped to the instance (dbu)
+proc partition_straps {inst spec dbu} {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} { error "grid: [$inst getName] is placed $orient" }
+  set vertical [expr {[dict get $spec direction] eq "vertical"}]
+  set first [expr {round([dict get $spec first] * $dbu)}]
+  set step [expr {round([dict get $spec step] * $dbu)}]
+  set half [expr {round([dict get $spec width] * $dbu) / 2}]
+  set low [expr {$vertical ? [$box xMin] : [$box yMin]}]
+  set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
+  set mirrored [expr {$vertical ? $orient in {MY R180} : $orient in {MX R180}}]
+  set straps {}
+  for {set centre $first} {$centre - $half < $high - $low} {incr centre $step} {
+    set a [expr {max(0, $centre - $half)}]
+    set b [expr {min($high - $low, $centre + $half)}]
+    if {$b <= $a} continue
+    if {$mirrored} {
+      lassign [list [expr {$high - $centre}] [expr {$high - $b}] [expr {$high - $a}]] middle from to
+    } else {
+      lassign [list [expr {$low + $centre}] [expr {$low + $a}] [expr {$low + $b}]] middle from to
+    }
+    if {$vertical} {
+      lappend straps [list $middle [list $from [$box yMin] $to [$box yMax]]]
+    } else {
+      lappend straps [list $middle [list [$box xMin] $from [$box xMax] $to]]
+    }
+  }
+  return $straps
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 set part_insts {}
@@ -62,86 +107,50 @@ add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
+# partitions
+# Their supply pins are Metal5 straps, which the TopMetal1 straps cross and join by TopVia1.
+define_pdn_grid -macro -name partitions -cells rcw_part -halo $partition_halo -grid_over_boundary
+add_pdn_connect -grid partitions -layers {Metal5 TopMetal1}
+
 pdngen
 
-# partitions
-# A partition joins its own TopMetal1 and TopMetal2 straps to its Metal5 by its own vias, and pdngen stops the
-# top's straps short of the partitions, whose straps it takes for obstructions. Each partition strap therefore
-# gets a piece of the top's strap width from the partition's edge, 1 um into the strap, to the nearest piece of
-# the top's strap on its centre beyond each end, which must carry the same net (TopMetal1 starts with VSS in
-# the partition, TopMetal2 with VDD), and at least one end must find one.
-set joined 0
-set bridges 0
-set half [expr {round($top_strap_width * $dbu) / 2}]
-set overlap [expr {round(1.0 * $dbu)}]
+# Each strap over a partition is widened to the rectangle that the partition's GDS draws; every rectangle must
+# find a strap on its centre that runs across the whole partition.
+set widened 0
 foreach inst $part_insts {
-  foreach layer_name {TopMetal1 TopMetal2} first_net {VSS VDD} other_net {VDD VSS} {
+  foreach layer_name {TopMetal1 TopMetal2} {
     set spec [dict get $straps $layer_name]
     set layer [$tech findLayer $layer_name]
     set vertical [expr {[dict get $spec direction] eq "vertical"}]
-    set index 0
     foreach strap [partition_straps $inst $spec $dbu] {
       lassign $strap middle rect
       lassign $rect x0 y0 x1 y1
-      set want [expr {$index % 2 ? $other_net : $first_net}]
-      incr index
-      # along the strap: the partition spans low..high; the top's pieces on the same centre
-      lassign [expr {$vertical ? [list $y0 $y1] : [list $x0 $x1]}] low high
-      set below {}
-      set above {}
+      set found {}
       foreach net {VDD VSS} {
         foreach swire [[$block findNet $net] getSWires] {
           foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
             if {$vertical} {
-              if {[$box xMin] + [$box xMax] != 2 * $middle} continue
-              lassign [list [$box yMin] [$box yMax]] from to
+              set fits [expr {[$box xMin] + [$box xMax] == 2 * $middle && [$box yMin] <= $y0 && [$box yMax] >= $y1
+                && [$box xMin] >= $x0 && [$box xMax] <= $x1}]
             } else {
-              if {[$box yMin] + [$box yMax] != 2 * $middle} continue
-              lassign [list [$box xMin] [$box xMax]] from to
+              set fits [expr {[$box yMin] + [$box yMax] == 2 * $middle && [$box xMin] <= $x0 && [$box xMax] >= $x1
+                && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
             }
-            if {$to <= $low} {
-              if {$below eq "" || $to > [lindex $below 0]} { set below [list $to $net $swire] }
-            } elseif {$from >= $high} {
-              if {$above eq "" || $from < [lindex $above 0]} { set above [list $from $net $swire] }
-            } elseif {$net ne $want} {
-              error [format "grid: the top's %s %s strap runs over the %s strap of %s at %.3f um" $net $layer_name \
-                $want [$inst getName] [expr {$middle / double($dbu)}]]
-            }
+            if {$fits} { lappend found $swire }
           }
         }
       }
-      set ends 0
-      foreach side [list $below $above] direction {-1 1} {
-        if {$side eq ""} continue
-        lassign $side end net swire
-        if {$net ne $want} {
-          error [format "grid: the top's %s strap at %.3f um beside %s is %s, the partition's %s" $layer_name \
-            [expr {$middle / double($dbu)}] [$inst getName] $net $want]
-        }
-        if {$direction < 0} {
-          set span [list $end [expr {$low + $overlap}]]
-        } else {
-          set span [list [expr {$high - $overlap}] $end]
-        }
-        lassign $span from to
-        if {$vertical} {
-          odb::dbSBox_create $swire $layer [expr {$middle - $half}] $from [expr {$middle + $half}] $to STRIPE
-        } else {
-          odb::dbSBox_create $swire $layer $from [expr {$middle - $half}] $to [expr {$middle + $half}] STRIPE
-        }
-        incr bridges
-        incr ends
+      if {[llength $found] != 1} {
+        error [format "grid: %s strap of %s at %.3f um has %d straps of the top under it" $layer_name \
+          [$inst getName] [expr {$middle / double($dbu)}] [llength $found]]
       }
-      if {!$ends} {
-        error [format "grid: the %s strap of %s at %.3f um finds no strap of the top beyond its ends" $layer_name \
-          [$inst getName] [expr {$middle / double($dbu)}]]
-      }
-      incr joined
+      odb::dbSBox_create [lindex $found 0] $layer $x0 $y0 $x1 $y1 STRIPE
+      incr widened
     }
   }
 }
-puts "grid: $joined partition straps joined to the top's straps by $bridges pieces"
+puts "grid: $widened straps widened over the partitions"
 
 # supply taps: where the pad ring's straps land on the buses, for the drop analysis
 set die [$block getDieArea]

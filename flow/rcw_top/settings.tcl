@@ -104,8 +104,5 @@ set wide_spacing {TopMetal1 {2.5 5.0} TopMetal2 {2.5 5.0}}
 # setup in T52 (make fill-timing), and in T53 the ECO's 0.30 ns left +0.317 ns at sign-off before the fill.
 set eco_setup_margin 0.45
 set eco_hold_margin 0.06
-# The sign-off extraction sees the partitions' own wires and supply straps under a top net that crosses them,
-# which the flow's extraction of their abstracts does not: a partition output read 345 fF at sign-off against the
-# limit of 300 with a margin of 5% here (T58), so the capacitance margin is 20%.
-set eco_cap_margin 20
+set eco_cap_margin 5
 set eco_slew_margin 5

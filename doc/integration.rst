@@ -4,7 +4,7 @@ Integration
 The range-cube writer is delivered in IHP SG13G2 as the top ``rcw_top``,
 which holds four placements of the partition ``rcw_part``. Both levels are
 handed over. Runs named below (R3, H3 and so on) are those of the table
-of runs; R8 is the release run of release 1.3's candidate, a ``make signoff``
+of runs; R7 is the release run of release 1.3's best candidate, a ``make signoff``
 in a clean clone; no ``make handoff`` has been run on release 1.3. R3 and H3 were those of release 1.2. R2 and H2 were the runs of release 1.1, R1 and H1 those of release
 1.0.
 
@@ -421,7 +421,7 @@ Spare cells and fill
 --------------------
 
 Each level carries spare cells for later changes to the metal layers
-alone: 28 groups in each partition and 47 in the top's spine, eight cells
+alone: 29 groups in each partition and 47 in the top's spine, eight cells
 a group (``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
 ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``,
 ``sg13g2_buf_4`` and the scan flop with reset ``sg13g2_sdfrbpq_1``), named
@@ -437,15 +437,15 @@ the routed database: metal fill on Metal1 to Metal5 in the partition, on
 Metal1 to Metal5 in the top's spine, channels and margins, and on
 TopMetal1 and TopMetal2 over the whole top, partitions included; Activ fill
 outside the cells; and decap cells in every free site of the rows. The
-partition's supply pins are its own TopMetal1 and TopMetal2 straps (24 µm
-every 89.02 µm north to south, 28 µm every 100 µm east to west, in its own
-frame; ``flow/partition_straps.txt``), out to its edges, where the top's
-straps on the same centres meet them; they give the partition's GDS the
-quarter of each layer that the kit's density rules ask. A partition placed
-anywhere else than the top's four places needs a top whose straps meet its
-own on the same centres and nets. The kit's density rules pass on the
-partition's GDS and on the top's merged GDS (section Open items at
-release gives the runs). The chip must not add fill to either level. The sign-off
+partition's GDS also draws copies of the top's TopMetal1 and TopMetal2
+supply straps over it (24 µm every 89.02 µm north to south, 28 µm every
+100 µm east to west, in its own frame; ``flow/partition_straps.txt``),
+which the top draws on the same rectangles, so that the partition's GDS
+holds the quarter of each layer that the kit's density rules ask of it;
+in the merged GDS the copies join the top's supply nets. A partition placed
+anywhere else than the top's four places would need a top whose straps
+fall on the same rectangles. The kit's density rules pass on both levels'
+GDS (R7). The chip must not add fill to either level. The sign-off
 extraction, and so the SPEF and Liberty views of the hand-off, leave the
 fill out; its effect on the worst paths is in the Physical design
 document, section Timing with fill.
@@ -453,30 +453,23 @@ document, section Timing with fill.
 Open items at release
 ---------------------
 
-Release 1.3 is not signed off when these notes are written. Its
-candidate, ``e063012bbc8865964732f46ca159f0d26ee5655d`` (T60's layouts), is
-in its release run R8; runs/release_r8.txt holds what that run had given
-when the notes were last written. The run before it, R7, on layouts whose
-partition carried copies of the top's straps in its GDS alone, passed the
-partition's runs (whole and ``--release``, density and extra rules
-included) and every check of the top's whole run, its drc with the density
-rules among them, but the top's lvs, which holds the top's wires off metal
-inside the partition that is not a pin (runs/closure.rst, section R7 and
-the partition's own straps). ``signoff/pending`` lists the goals and the
-margin that the release misses (placed cells of a partition and of all
-levels, the top's shift hold cells, the partition's power, and the top's
-setup with the fill, about +0.20 ns against +0.30 ns), each with its
-figure, cause and attempts. What the chip team should know
+Release 1.3 is not signed off. Its best candidate,
+``8dedb1cbc83bea967355def3ac33f29a8434eea2`` (T54's layouts, run R7), passed
+the partition's runs, whole and ``--release``, with the density rules and
+the kit's extra rules, and every check of the top's whole run but its lvs,
+which reads each top strap that lies on the partition's copy of it as a
+wire touching metal inside the partition that is not a pin (152 faults).
+The requirements let the partition use TopMetal1 but not TopMetal2, so the
+kit's rule TM2.c on the partition's GDS alone has no clean answer yet
+(runs/closure.rst, section R7 and the partition's own straps).
+``signoff/pending`` lists the goals that the release misses (placed cells
+of a partition and of all levels, the top's shift hold cells, the
+partition's power), each with its figure, cause and attempts. What the chip team should know
 besides:
 
-* The partition's TopMetal1 and TopMetal2 hold only its supply straps;
-  the top's routes and fill use both layers between them. The partitions
-  draw their current through the joints of the top's straps to theirs at
-  the partitions' edges; the flow's own ``check_power_grid`` at the top
-  lists the partitions' pins as unconnected, since it joins a macro's pins
-  only through vias, while the sign-off command's grid, macros and drop
-  checks passed on T60 (``--only``). The pad ring and the package are
-  outside every drop figure.
+* The partition's TopMetal1 and TopMetal2 hold only copies of the top's
+  straps over it; the top's routes and fill use both layers between the
+  straps. The pad ring and the package are outside every drop figure.
 * The partition's timing models are written with its nominal extraction at
   every corner, so the top's own sign-off sees the partitions' arcs with
   nominal wire RC at the slow and fast corners; views written with the

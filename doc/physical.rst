@@ -1044,7 +1044,7 @@ The partition's pitch is the reach itself. The top's registers lie in the
 300 µm spine, so its pitch of 140 µm is set by the count of about 1% of
 its placed cells rather than by the reach.
 
-.. list-table:: Spare cells as built (T60, release 1.3's layouts; T45 in brackets)
+.. list-table:: Spare cells as built (T54, the layouts of R7)
    :header-rows: 1
 
    * - Level
@@ -1053,19 +1053,15 @@ its placed cells rather than by the reach.
      - Their tie cells
      - Worst register to a group
    * - partition
-     - 28 (16 on the lattice); T45: 29
-     - 224 (232)
-     - 112 (116)
-     - 260.5 µm (259 µm)
+     - 29 (16 on the lattice)
+     - 232
+     - 116
+     - 259.4 µm
    * - top
      - 47 (all on the lattice)
      - 376
      - 188
-     - 184.3 µm (193 µm)
-
-The number of the partition's groups follows its placement: the greedy
-cover of its registers (``flow/spares.tcl``) took 28 groups on T60's
-placement and 29 on T45's; every register lies within the reach.
+     - 201.8 µm
 
 ``scripts/check_floorplan.py`` checks every group's mix, every spare
 input's tie and every register's distance to a group on the placed DEF,
@@ -1150,41 +1146,41 @@ Fill in bands between the top's straps, with the top's routes kept off the
 bands, failed the top's global routing three times (T47 to T49), since
 each band took routing room on top of the straps'.
 
-The partition therefore draws supply straps of its own on both layers, and
-they are its supply pins. ``flow/partition_straps.txt`` gives their
-centres and widths in the partition's coordinates: TopMetal1 north to
-south, 24 µm wide, 89.02 µm apart, and TopMetal2 east to west, 28 µm wide,
-100 µm apart, VDD and VSS alternating, out to the partition's edges
-(``flow/rcw_part/grid.tcl``; 27.3% and 27.8% of the outline). The
-partition joins them to its Metal5 straps by its own vias. Its abstract
-blocks Metal1 to Metal5 over the whole outline but keeps only the pins on
-TopMetal1 and TopMetal2 (``flow/rcw_part/abstract.tcl``), so that the top's
-routes cross the partitions between the straps, as before. The step of
-TopMetal1 divides the distance between the two columns of partitions
-(2,136.48 µm = 24 x 89.02 µm), and the TopMetal2 centres lie symmetric
-about the spine's centre line, so that all four placements, the southern
-two mirrored, put the straps on the same places. The top's grid stage
-(``flow/rcw_top/grid.tcl``) runs its own 10 µm straps on the same centres;
-pdngen stops them short of the partitions, whose straps it takes for
-obstructions, so the stage adds a piece of the top's strap from each end
-of every partition strap, 1 µm into it, to the nearest piece of the top's
-strap on its centre, and stops if that piece carries the other net
-(TopMetal1 starts with VSS in the partition, TopMetal2 with VDD, which the
-top's pattern gives). The partitions draw their current through these
-joints. No strap is wider than 30 µm, above which the kit's rule Slt.c
-asks for slits.
+The partition's share of these layers is therefore the top's own supply
+straps over it. ``flow/partition_straps.txt`` gives their centres and
+widths in the partition's coordinates: TopMetal1 north to south, 24 µm
+wide, 89.02 µm apart, and TopMetal2 east to west, 28 µm wide, 100 µm
+apart. The step of TopMetal1 divides the distance between the two columns
+of partitions (2,136.48 µm = 24 x 89.02 µm), and the TopMetal2 centres lie
+symmetric about the spine's centre line, so that all four placements, the
+southern two mirrored, see the same rectangles. ``flow/fill.py`` draws
+them, clipped to the outline, in the partition's GDS (27.3% of TopMetal1
+and 27.8% of TopMetal2); the partition's database and abstract hold
+neither layer. The top's grid stage (``flow/rcw_top/grid.tcl``) takes the
+centres from the same file, stops if they fall on different places in the
+four partitions, draws its straps 10 µm wide on them, and widens each
+strap over each partition to the partition's rectangle, which must find
+exactly one strap of the top on its centre. In the merged GDS the two
+levels' shapes coincide and the copies join the top's supply nets. No
+strap is wider than 30 µm, above which the kit's rule Slt.c asks for slits.
 
-Two other ways were tried first. Fill in bands between the top's straps,
-with the top's routes kept off the bands, failed the top's global routing
-three times (T47 to T49). Copies of the top's straps in the partition's
-GDS alone, with the top's straps widened over the partitions to the same
-rectangles (T50 to T54), passed the density rules at both levels and the
-top's DRC, but the top's LVS read each of the top's straps as a wire that
-touches metal inside the partition which is not a pin (R7); and straps of
-34 µm broke Slt.c (R6). runs/closure.rst gives the trials.
+This passes the density rules on both levels' GDS, the partition's whole
+and ``--release`` runs and every check of the top's whole run but one
+(R7): the top's lvs holds the top's wires off metal inside a partition
+that is not one of its pins, and reads each of the 152 straps that lie on
+a copy as a fault. That item is open. The partition cannot hold the
+straps as its own pins on both layers: the requirements let it use Metal1
+to Metal5 and TopMetal1 only, and the locked limit keeps its supply nets
+at or below TopMetal1, which R8 failed with the partition's own TopMetal2
+straps (T55 to T60); those layouts also broke the flat timing (hold
+-0.025 ns, skew 0.993 ns across the hierarchy). So the kit's global rule
+TM2.c, which asks 25% of TopMetal2 of the partition's GDS alone, meets a
+partition that may not carry that layer except as fill, and fill there
+is either touched by the top's straps (R7) or takes the top's routing room
+over the partitions (T47 to T49). runs/closure.rst gives the trials.
 
 The top fills both layers over the partitions as well, keeping its space
-to the partitions' straps.
+to the partitions' copies of the straps.
 
 Timing with fill
 ~~~~~~~~~~~~~~~~
@@ -1202,8 +1198,9 @@ top's TopMetal1 and TopMetal2 fill over the partitions is extracted with
 the top, which sees the partitions' abstracts, so its coupling to the
 partitions' Metal5 is in neither level.
 
-``make fill-timing`` on T60's layouts (release 1.3's candidate), in the
-flow's own extraction, worst slack in ns without and with the fill:
+``make fill-timing`` on T54's layouts (those of R7, release 1.3's
+candidate), in the flow's own extraction, worst slack in ns without and
+with the fill:
 
 .. list-table::
    :header-rows: 1
@@ -1213,30 +1210,31 @@ flow's own extraction, worst slack in ns without and with the fill:
      - With fill
      - Change
    * - partition, slow, setup
-     - +0.580
-     - +0.460
-     - -0.120
+     - +0.910
+     - +0.891
+     - -0.019
    * - partition, fast, hold
-     - +0.117
-     - +0.123
-     - +0.006
+     - +0.115
+     - +0.120
+     - +0.005
    * - top, slow, setup
-     - +0.425
-     - +0.387
-     - -0.038
+     - +0.755
+     - +0.662
+     - -0.093
    * - top, fast, hold
-     - +0.095
-     - +0.097
-     - +0.002
+     - +0.090
+     - +0.069
+     - -0.021
 
-At sign-off, without fill, T60 reads +0.586 ns of setup and +0.086 ns of
-hold in the partition and +0.238 ns and +0.075 ns at the top; with these
-changes the top's setup comes to about +0.20 ns, under the margin of
-+0.30 ns (``signoff/pending``, margin_setup_top_fill), and the rest keeps
-its margin. The flat timing with fill of the release run is in
-runs/release_r8.txt where that run got so far. Earlier figures: flat
-timing on R5's layouts gave setup +0.588 ns without fill and +0.520 ns
-with it, hold +0.101 ns and +0.105 ns.
+At sign-off, without fill, R7 read +0.845 ns of setup and +0.085 ns of
+hold in the partition and +0.517 ns and +0.081 ns at the top; with these
+changes the top comes to about +0.42 ns and +0.06 ns, within the margins
+of +0.30 ns and +0.05 ns. R7 was stopped before its own checks, so the
+flat timing ran on the same layouts rebuilt in the main build (their DEFs
+equal R7's byte for byte): setup +0.513 ns without fill and +0.409 ns with
+it at the slow corner, hold +0.081 ns and +0.089 ns at the fast corner,
+insertion 4.735 ns and 4.876 ns, skew across the hierarchy 0.449 ns and
+0.438 ns, all within the margins.
 
 Fill in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -975,11 +975,11 @@ runs are in the files named in the last column.
      - closure.rst
    * - R8
      - both
-     - release run in a clean clone of e063012bbc8865964732f46ca159f0d26ee5655d (T60's layouts; make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4), from 19:11 UTC
+     - release run in a clean clone of e063012bbc8865964732f46ca159f0d26ee5655d (T60's layouts; make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4), stopped in the top's whole run
+     - +0.586, +0.238
+     - 0
+     - +0.086, +0.075
      - 
-     - 
-     - 
-     - 
-     - 
-     - running when these records were written; release_r8.txt holds its outcome where it was read
+     - 0 (partition)
+     - partition SIGNOFF FAIL on routing top_supply_layer alone: its own TopMetal2 straps lie above the locked TopMetal1; partition power 16.314 mW, clock skew 0.752 ns (0.210 in R7); flat timing of T60 in the main build failed (hold -0.025 ns, skew 0.993 ns); the flow went back to T54's (769309e)
      - release_r8.txt

@@ -19,6 +19,8 @@ NUM_BINS ?=
 
 PART := $(BUILD)/rcw_part
 TOP := $(BUILD)/rcw_top
+# the partition's views for the top (an abstract and a timing model per corner), named here since rules below use them
+PART_VIEWS := $(PART)/rcw_part.lef $(PART)/rcw_part_slow.lib $(PART)/rcw_part_typical.lib $(PART)/rcw_part_fast.lib
 RTL_FILES = $(sort $(wildcard $(RTL)/*.sv))
 KIT_TCL := flow/kit.tcl
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -66,7 +68,7 @@ $(PART)/1_synth/rcw_part.v: $(PART)/synth.sum
 
 PART_STEP = FLOW_LEVEL=rcw_part FLOW_BUILD=$(PART)
 
-$(PART)/floorplan.sum: $(PART)/1_synth/rcw_part.v constraints/rcw_part.sdc $(KIT_TCL) $(filter-out %/abstract.tcl,$(wildcard flow/rcw_part/*.tcl)) FORCE
+$(PART)/floorplan.sum: $(PART)/1_synth/rcw_part.v constraints/rcw_part.sdc $(KIT_TCL) $(filter-out %/abstract.tcl %/straps.tcl,$(wildcard flow/rcw_part/*.tcl)) FORCE
 	$(call checksum)
 $(PART)/2_floorplan.odb: $(PART)/floorplan.sum $(PART)/1_synth/rcw_part.v
 	$(call layout,flow/rcw_part/floorplan.tcl,$(PART)/logs/2_floorplan.log,$(PART_STEP))
@@ -76,7 +78,7 @@ $(PART)/scan.sum: $(PART)/2_floorplan.odb flow/scan_swap.tcl $(KIT_TCL) FORCE
 $(PART)/3_scan.odb: $(PART)/scan.sum $(PART)/2_floorplan.odb
 	$(call layout,flow/scan_swap.tcl,$(PART)/logs/3_scan.log,$(PART_STEP) FLOW_FROM=2_floorplan FLOW_TO=3_scan)
 
-$(PART)/grid.sum: $(PART)/3_scan.odb flow/rcw_part/grid.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+$(PART)/grid.sum: $(PART)/3_scan.odb flow/rcw_part/grid.tcl flow/rcw_part/settings.tcl flow/partition_straps.txt $(KIT_TCL) FORCE
 	$(call checksum)
 $(PART)/4_grid.odb: $(PART)/grid.sum $(PART)/3_scan.odb
 	$(call layout,flow/rcw_part/grid.tcl,$(PART)/logs/4_grid.log,$(PART_STEP))
@@ -111,10 +113,15 @@ $(PART)/eco.sum: $(PART)/8_route.odb constraints/rcw_part.sdc flow/eco.tcl flow/
 $(PART)/8_eco.odb: $(PART)/eco.sum
 	$(call layout,flow/eco.tcl,$(PART)/logs/8_eco.log,$(PART_STEP))
 
-$(PART)/finish.sum: $(PART)/8_eco.odb constraints/rcw_part.sdc flow/finish.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+$(PART)/straps.sum: $(PART)/8_eco.odb constraints/rcw_part.sdc flow/rcw_part/straps.tcl flow/rcw_part/settings.tcl flow/partition_straps.txt $(KIT_TCL) FORCE
 	$(call checksum)
-$(PART)/final.odb: $(PART)/finish.sum $(PART)/8_eco.odb
-	$(call layout,flow/finish.tcl,$(PART)/logs/9_finish.log,$(PART_STEP) FLOW_ROUTED=8_eco)
+$(PART)/8_straps.odb: $(PART)/straps.sum $(PART)/8_eco.odb
+	$(call layout,flow/rcw_part/straps.tcl,$(PART)/logs/8_straps.log,$(PART_STEP))
+
+$(PART)/finish.sum: $(PART)/8_straps.odb constraints/rcw_part.sdc flow/finish.tcl flow/rcw_part/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(PART)/final.odb: $(PART)/finish.sum $(PART)/8_straps.odb
+	$(call layout,flow/finish.tcl,$(PART)/logs/9_finish.log,$(PART_STEP) FLOW_ROUTED=8_straps)
 $(PART)/merged.gds: $(PART)/final.odb flow/merge_gds.py
 	$(call merge_gds,$(PART)/final.def,$@,$(PART)/logs/9_gds.log,$(KIT_LEFS),$(KIT_GDS))
 $(PART)/final.gds: $(PART)/merged.gds flow/fill.py flow/partition_straps.txt
@@ -131,13 +138,12 @@ ci-flow: $(PART)/5_global.odb
 
 # partition views for the top: an abstract and a timing model per corner
 PART_FROM ?= final
-$(PART)/abstract.sum: $(PART)/$(PART_FROM).odb $(wildcard $(PART)/$(PART_FROM).spef) constraints/rcw_part.sdc flow/rcw_part/abstract.tcl $(KIT_TCL) FORCE
+$(PART)/abstract.sum: $(PART)/$(PART_FROM).odb $(wildcard $(PART)/$(PART_FROM).spef) constraints/rcw_part.sdc flow/rcw_part/abstract.tcl flow/rcw_part/settings.tcl flow/partition_straps.txt $(KIT_TCL) FORCE
 	$(call checksum)
 $(PART)/rcw_part.lef $(PART)/rcw_part_slow.lib &: $(PART)/abstract.sum
 	$(call layout,flow/rcw_part/abstract.tcl,$(PART)/logs/abstract_slow.log,$(PART_STEP) FLOW_FROM=$(PART_FROM) FLOW_CORNER=slow)
 $(PART)/rcw_part_typical.lib $(PART)/rcw_part_fast.lib: $(PART)/rcw_part_%.lib: $(PART)/abstract.sum
 	$(call layout,flow/rcw_part/abstract.tcl,$(PART)/logs/abstract_$*.log,$(PART_STEP) FLOW_FROM=$(PART_FROM) FLOW_CORNER=$*)
-PART_VIEWS := $(PART)/rcw_part.lef $(PART)/rcw_part_slow.lib $(PART)/rcw_part_typical.lib $(PART)/rcw_part_fast.lib
 
 # top
 
@@ -186,7 +192,7 @@ $(TOP)/cts.sum: $(TOP)/6_place.odb constraints/rcw_top.sdc flow/cts.tcl flow/rcw
 $(TOP)/7_cts.odb: $(TOP)/cts.sum
 	$(call layout,flow/cts.tcl,$(TOP)/logs/7_cts.log,$(TOP_STEP))
 
-$(TOP)/route.sum: $(TOP)/7_cts.odb constraints/rcw_top.sdc flow/route.tcl flow/rcw_top/antennas.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+$(TOP)/route.sum: $(TOP)/7_cts.odb constraints/rcw_top.sdc flow/route.tcl flow/rcw_top/antennas.tcl flow/rcw_top/settings.tcl flow/partition_straps.txt $(KIT_TCL) FORCE
 	$(call checksum)
 $(TOP)/8_route.odb: $(TOP)/route.sum
 	$(call layout,flow/route.tcl,$(TOP)/logs/8_route.log,$(TOP_STEP))

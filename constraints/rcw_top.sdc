@@ -58,12 +58,16 @@ source /opt/signoff/sdc.tcl
 set core_ports [at_mean_arrival clk_core]
 set cfg_ports [at_mean_arrival clk_cfg]
 
+# The timing ECO may ask the outputs to the neighbours for more hold than sign-off does (rcw_port_hold_extra, ns;
+# flow/eco.tcl): nothing else sets it.
+set port_hold_extra [expr {[info exists ::rcw_port_hold_extra] ? $::rcw_port_hold_extra : 0.0}]
+
 # range FFT
 set fft_inputs [get_ports {fft_valid fft_data* fft_sof fft_eoc}]
 set_input_delay {*}$core_ports -max [expr {$fft_budget + $neighbour_late_max}] $fft_inputs
 set_input_delay {*}$core_ports -min 0.0 $fft_inputs
 set_output_delay {*}$core_ports -max $fft_budget [get_ports fft_ready]
-set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late_min}] [get_ports fft_ready]
+set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late_min - $port_hold_extra}] [get_ports fft_ready]
 
 # Doppler engine
 set dop_inputs [get_ports {dop_req_valid dop_req_bin* dop_req_release dop_ready}]
@@ -71,7 +75,7 @@ set dop_outputs [get_ports {dop_req_ready dop_valid dop_data* dop_last}]
 set_input_delay {*}$core_ports -max [expr {$dop_budget + $neighbour_late_max}] $dop_inputs
 set_input_delay {*}$core_ports -min 0.0 $dop_inputs
 set_output_delay {*}$core_ports -max $dop_budget $dop_outputs
-set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late_min}] $dop_outputs
+set_output_delay {*}$core_ports -min [expr {0.0 - $neighbour_late_min - $port_hold_extra}] $dop_outputs
 
 # register port
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]

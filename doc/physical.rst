@@ -1119,7 +1119,7 @@ signal wires see little of it.
    * - TopMetal1, TopMetal2
      - pieces up to 9 x 9 µm on a 12 µm grid, 3.0 µm apart
      - 5.0 µm, or 3.0 µm where a tile stays under 30%
-     - the top, over the partitions too
+     - the top, outside the partitions
    * - Activ
      - pieces up to 4.4 µm on a 5 µm grid, 0.6 µm apart
      - 1.0 µm, and 1.1 µm to GatPoly and contacts
@@ -1136,51 +1136,73 @@ since the cells give each level more than the 15% that the rules ask. At
 the top, Metal1 to Metal5 and Activ stay 5 µm clear of each partition,
 which carries its own fill.
 
-TopMetal1 and TopMetal2 over the partitions belong to the top, as the
-plan has it: its supply straps cross the partitions and its routes use
-both layers there where the spine has no room (235 mm in R3, up to 900 µm
-in from the partitions' pin edges). The kit's global rules TM1.c and TM2.c
-ask for 25% of each layer, and the sign-off command applies them to the
-partition's GDS alone too, which drew neither layer in release 1.2 (0%).
-Fill in bands between the top's straps, with the top's routes kept off the
-bands, failed the top's global routing three times (T47 to T49), since
-each band took routing room on top of the straps'.
+TopMetal1 and TopMetal2 over the partitions carry the top's routes where
+the spine has no room (235 mm in R3, up to 900 µm in from the partitions'
+pin edges). The kit's global rules TM1.c and TM2.c ask for 25% of each
+layer, and the sign-off command applies them to the partition's GDS alone
+too, which drew neither layer in release 1.2 (0%). The requirements let
+the partition use TopMetal1 but not TopMetal2, and the locked limits keep
+its supply nets at or below TopMetal1. ``flow/partition_straps.txt`` gives
+the shapes on both layers in the partition's own frame:
 
-The partition's share of these layers is therefore the top's own supply
-straps over it. ``flow/partition_straps.txt`` gives their centres and
-widths in the partition's coordinates: TopMetal1 north to south, 24 µm
-wide, 89.02 µm apart, and TopMetal2 east to west, 28 µm wide, 100 µm
-apart. The step of TopMetal1 divides the distance between the two columns
-of partitions (2,136.48 µm = 24 x 89.02 µm), and the TopMetal2 centres lie
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Layer and direction
+     - Width and step
+     - Drawn by
+   * - the partition's supply straps and its only supply pins, VSS first
+     - TopMetal1, north to south, out to the partition's edges
+     - 24 µm, 89.02 µm (27.3% of the outline)
+     - the partition's straps stage on its routed database
+       (``flow/rcw_part/straps.tcl``), joined to its Metal5 straps by TopVia1
+   * - the partition's TopMetal2 fill
+     - TopMetal2, east to west, 10 µm inside the outline
+     - 28 µm, 100 µm, between the places of the top's TopMetal2 straps
+       (26.9% of the outline)
+     - ``flow/fill.py`` in the partition's GDS, as floating drawn metal
+       (datatype 0), since the kit allows TopMetal2 filler no wider than
+       10 µm (TM2Fil.a1); the partition's abstract blocks each band and 3 µm
+       beside it on TopMetal2 (``flow/rcw_part/abstract.tcl``)
+
+The step of TopMetal1 divides the distance between the two columns of
+partitions (2,136.48 µm = 24 x 89.02 µm), and the TopMetal2 centres lie
 symmetric about the spine's centre line, so that all four placements, the
-southern two mirrored, see the same rectangles. ``flow/fill.py`` draws
-them, clipped to the outline, in the partition's GDS (27.3% of TopMetal1
-and 27.8% of TopMetal2); the partition's database and abstract hold
-neither layer. The top's grid stage (``flow/rcw_top/grid.tcl``) takes the
-centres from the same file, stops if they fall on different places in the
-four partitions, draws its straps 10 µm wide on them, and widens each
-strap over each partition to the partition's rectangle, which must find
-exactly one strap of the top on its centre. In the merged GDS the two
-levels' shapes coincide and the copies join the top's supply nets. No
-strap is wider than 30 µm, above which the kit's rule Slt.c asks for slits.
+southern two mirrored, see the same shapes. No shape is wider than 30 µm,
+above which the kit's rule Slt.c asks for slits. The straps are drawn
+after routing, on the ECO stage's database, since the partition routes no
+signal above Metal5: drawn in its grid stage instead, they changed every
+cell of the global placement and left a worse ECO (T61a). The Metal5
+straps stop being pins there, and the partition's abstract keeps only the
+pins on TopMetal1, so that the top routes over the partitions on TopMetal1
+between the straps, with 5 µm of space beside them for the wide-metal rule
+(``flow/route.tcl``), and on TopMetal2 between the fill's bands.
 
-This passes the density rules on both levels' GDS, the partition's whole
-and ``--release`` runs and every check of the top's whole run but one
-(R7): the top's lvs holds the top's wires off metal inside a partition
-that is not one of its pins, and reads each of the 152 straps that lie on
-a copy as a fault. That item is open. The partition cannot hold the
-straps as its own pins on both layers: the requirements let it use Metal1
-to Metal5 and TopMetal1 only, and the locked limit keeps its supply nets
-at or below TopMetal1, which R8 failed with the partition's own TopMetal2
-straps (T55 to T60); those layouts also broke the flat timing (hold
--0.025 ns, skew 0.993 ns across the hierarchy). So the kit's global rule
-TM2.c, which asks 25% of TopMetal2 of the partition's GDS alone, meets a
-partition that may not carry that layer except as fill, and fill there
-is either touched by the top's straps (R7) or takes the top's routing room
-over the partitions (T47 to T49). runs/closure.rst gives the trials.
+The top draws no supply metal over a partition. Its TopMetal1 straps run
+on the partitions' centres in the spine, the channels and the margins, and
+its grid stage (``flow/rcw_top/grid.tcl``) joins each partition strap at
+both ends: by a piece of the top's strap width from the partition's edge,
+1 µm into the strap, to the top's strap of the same net beyond it, or,
+where the partition's edge lies on the core's, to the ring's bus of that
+net in the margin, with a TopVia2 array there. It stops if a partition
+strap finds no strap or bus of its net beyond either end, or if any supply
+metal of the top lies over a partition. TopMetal2 straps over the
+partitions between the bands, joined to the partitions' straps by TopVia2,
+the kit's usual way, failed twice: pdngen's macro grid refuses the join
+(PDN-0006, since the fill's blockages lie across the pins), and with the
+vias drawn by the grid stage the straps and bands together took a fifth of
+the top's TopMetal2 routing room and global routing failed (T61b, total
+congestion 1,938). Earlier ways, recorded in runs/closure.rst: bands of
+fill on both layers beside the top's straps (T47 to T49, global routing
+failed), copies of the top's straps in the partition's GDS (R7, the top's
+lvs read 152 faults, each top strap touching metal inside a partition
+that is not one of its pins), and the partition's own straps on both
+layers as its pins (T55 to T60, R8 failed the locked supply-layer limit).
 
-The top fills both layers over the partitions as well, keeping its space
-to the partitions' copies of the straps.
+The top fills TopMetal1 and TopMetal2 only outside the partitions, like
+the lower layers; over them the partitions' straps and bands give both
+layers their share.
 
 Timing with fill
 ~~~~~~~~~~~~~~~~
@@ -1194,9 +1216,11 @@ floating fill can add, extracts again with the finish stage's rules, and
 reports the worst setup and hold at the slow and fast corners without and
 with it (``scripts/fill_timing.tcl``). ``make flat-timing-fill`` then runs
 the flat timing across the hierarchy on both levels' SPEF with fill. The
-top's TopMetal1 and TopMetal2 fill over the partitions is extracted with
-the top, which sees the partitions' abstracts, so its coupling to the
-partitions' Metal5 is in neither level.
+partition's TopMetal1 straps are in its database and in every extraction;
+its TopMetal2 bands are fill and counted with it. The top's routes over a
+partition are extracted with the top, which sees the partition's
+abstract, so their coupling to the partition's own wires is in neither
+level's figures.
 
 ``make fill-timing`` on T54's layouts (those of R7, release 1.3's
 candidate), in the flow's own extraction, worst slack in ns without and

@@ -8,6 +8,11 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 set build $::env(FLOW_BUILD)
 
 set clock_tree_built 1
+# more hold on a level's outputs to its neighbours than sign-off asks, where a level sets it (constraints/*.sdc)
+if {[info exists eco_port_hold_extra]} {
+  set ::rcw_port_hold_extra $eco_port_hold_extra
+  puts "eco: outputs to the neighbours held to $eco_port_hold_extra ns more hold than sign-off asks"
+}
 open_stage $build/8_route.odb constraints/$design.sdc $partition_views
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers

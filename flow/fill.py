@@ -29,10 +29,10 @@ def shapes_on(layers, box):
 metal = dict(pitch=(5.0, 3.78), gap=0.6, width=1.0, spaces=[2.0, 1.0], target=0.45)
 # Metal1 to Metal3 come closer to the top's crowded spine, where windows that reach into it read under 25%
 lower_metal = dict(pitch=(5.0, 3.78), gap=0.45, width=1.0, spaces=[2.0, 1.0, 0.6], target=0.5)
-# The top's fill on TopMetal1 and TopMetal2 reaches over the partitions too, whose own shapes on these layers are
-# copies of the top's straps (see the end of this script).
+# TopMetal1 and TopMetal2 are filled only at the top, outside the partitions, whose own shapes on them (their
+# supply straps and their TopMetal2 fill, see the end of this script) give them their share.
 top_metal = dict(pitch=(12.0, 12.0), gap=3.0, width=5.0, spaces=[5.0, 3.0], target=0.3, if_drawn=True,
-                 over_partitions=True)
+                 at_top=True)
 rules = {
     "Activ": dict(layer=1, pitch=(5.0, 5.0), gap=0.6, width=1.0, spaces=[1.0], target=1.0,
                   others={(5, 0): 1.1, (6, 0): 1.1, (31, 0): 1.0, (32, 0): 1.0, (26, 0): 1.0, (46, 21): 1.5}),
@@ -70,18 +70,21 @@ if macros:
         found.next()
 keepout = pya.Region()
 
-# signal pins
-labels = pya.Texts()
-pins = pya.Region()
+# signal pins: each layer's pin shapes (datatype 2) that carry a signal's label (datatype 25) on the same layer, so
+# that a supply pin, such as the partition's TopMetal1 straps, does not count for a signal label on a layer below it
+labels = {}
+pins = {}
 for index in layout.layer_indexes():
-    datatype = layout.get_info(index).datatype
-    if datatype == 25:
-        labels.insert(top.shapes(index))
-    elif datatype == 2:
-        pins.insert(top.shapes(index))
-for name in supplies:
-    labels = labels.with_text(name, True)
-keepout += pins.interacting(labels).sized(um(5.0))
+    info = layout.get_info(index)
+    if info.datatype == 25:
+        labels.setdefault(info.layer, pya.Texts()).insert(top.shapes(index))
+    elif info.datatype == 2:
+        pins.setdefault(info.layer, pya.Region()).insert(top.shapes(index))
+for number, texts in labels.items():
+    for name in supplies:
+        texts = texts.with_text(name, True)
+    if number in pins:
+        keepout += pins[number].interacting(texts).sized(um(5.0))
 keepout.merge()
 
 # partitions and cell outlines
@@ -104,8 +107,10 @@ for name, rule in rules.items():
     own = [index for index in layout.layer_indexes()
            if layout.get_info(index).layer == number and layout.get_info(index).datatype != 22]
 
-    # The top runs its TopMetal1 and TopMetal2 straps and wires over the partition, so these two layers are
-    # filled only at a level that routes them.
+    # The top runs its TopMetal2 straps and its wires on both layers over the partition, so these two layers are
+    # filled only at the top, and only where it draws them.
+    if rule.get("at_top") and top.name == partition:
+        continue
     if rule.get("if_drawn") and all(top.bbox(index).empty() for index in own):
         continue
     others = [(layout.find_layer(layer, datatype), um(space)) for (layer, datatype), space in rule["others"].items()
@@ -121,8 +126,7 @@ for name, rule in rules.items():
     for cell, box in macro_boxes:
         if name in device_layers or any(not cell.bbox(index).empty() for index in own):
             blocked.insert(box)
-    if (partition_cell is not None and not rule.get("over_partitions")
-            and any(not partition_cell.bbox(index).empty() for index in own)):
+    if partition_cell is not None:
         blocked += partitions
     if name in device_layers:
         blocked += outlines
@@ -194,45 +198,46 @@ for name, rule in rules.items():
 
     # fill shapes in the top cell
     top.shapes(fill_layer).insert(placed_all)
-    report.append((name, number, placed_all.count(), placed_all.area() * dbu * dbu))
+    report.append((name, number, placed_all.count(), placed_all.area() * dbu * dbu, 22))
 
-# The top's TopMetal1 and TopMetal2 straps over a partition (flow/partition_straps.txt), drawn in the partition's
-# GDS as well, clipped to its outline: its density rules then see the metal that lies over it in the chip. At the
-# top they coincide with the top's own straps, which the top widens to the same rectangles over each partition.
+# The partition's TopMetal2 fill: floating bands east to west between the places of the top's straps over it
+# (flow/partition_straps.txt, kind fill), clipped to its outline, so that its GDS alone holds the quarter of
+# TopMetal2 that the kit's rule TM2.c asks, while its database draws nothing above TopMetal1. Its abstract blocks
+# the bands, so that the top's wires keep off them (flow/rcw_part/abstract.tcl).
 straps_file = globals().get("straps")
 if not straps_file:
     raise RuntimeError("fill: no straps file (-rd straps=...)")
 if top.name == partition:
-    layer_numbers = {"TopMetal1": 126, "TopMetal2": 134}
+    kinds = {}
     with open(straps_file) as handle:
         for line in handle:
             fields = line.split("#")[0].split()
             if not fields:
                 continue
-            if len(fields) != 5 or fields[0] not in layer_numbers or fields[1] not in ("vertical", "horizontal"):
+            if (len(fields) != (7 if fields[0] == "fill" else 6) or fields[0] not in ("pins", "top", "fill") or fields[0] in kinds
+                    or fields[2] not in ("vertical", "horizontal")):
                 raise RuntimeError(f"fill: can't read the straps line {line.strip()!r}")
-            name, direction = fields[0], fields[1]
-            first, step, width = (um(float(value)) for value in fields[2:])
-            vertical = direction == "vertical"
-            low, high = (chip.left, chip.right) if vertical else (chip.bottom, chip.top)
-            drawn_layer = layout.layer(layer_numbers[name], 0)
-            straps = pya.Region()
-            centre = first
-            while centre - width // 2 < high - low:
-                start, end = max(low, low + centre - width // 2), min(high, low + centre + width // 2)
-                if end > start:
-                    straps.insert(pya.Box(start, chip.bottom, end, chip.top) if vertical
-                                  else pya.Box(chip.left, start, chip.right, end))
-                centre += step
-            if not (pya.Region(top.shapes(drawn_layer)) & straps).is_empty():
-                raise RuntimeError(f"fill: the partition draws {name} where the top's straps run")
-            top.shapes(drawn_layer).insert(straps)
-            share = straps.area() / pya.Region(chip).area()
-            report.append((f"{name} straps", layer_numbers[name], straps.count(), straps.area() * dbu * dbu))
-            print(f"fill: {name} straps of the top, {straps.count()} shapes, {100 * share:.1f}% of the outline")
+            kinds[fields[0]] = fields[1:]
+    if "fill" not in kinds or kinds["fill"][:2] != ["TopMetal2", "horizontal"]:
+        raise RuntimeError("fill: the straps file gives no TopMetal2 fill east to west")
+    first, step, width, inset = (um(float(value)) for value in kinds["fill"][2:])
+    if any(not top.bbox(index).empty() for index in layout.layer_indexes() if layout.get_info(index).layer == 134):
+        raise RuntimeError("fill: the partition draws TopMetal2")
+    bands = pya.Region()
+    centre = first
+    while centre - width // 2 < chip.height():
+        bottom, top_edge = max(inset, centre - width // 2), min(chip.height() - inset, centre + width // 2)
+        if top_edge > bottom:
+            bands.insert(pya.Box(chip.left, chip.bottom + bottom, chip.right, chip.bottom + top_edge))
+        centre += step
+    # drawn, not filler, since the kit allows TopMetal2 filler no wider than 10 um (TM2Fil.a1)
+    top.shapes(layout.layer(134, 0)).insert(bands)
+    share = bands.area() / pya.Region(chip).area()
+    report.append(("TopMetal2 bands", 134, bands.count(), bands.area() * dbu * dbu, 0))
+    print(f"fill: TopMetal2 bands, {bands.count()} shapes, {100 * share:.1f}% of the outline")
 
 layout.write(globals()["out"])
-for name, number, count, area in report:
-    print(f"fill: {name} {number}/{0 if 'straps' in name else 22} {count} shapes {area:.0f} um2")
+for name, number, count, area, datatype in report:
+    print(f"fill: {name} {number}/{datatype} {count} shapes {area:.0f} um2")
 memory = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
 print(f"fill: {globals()['out']} in {time.time() - started:.0f} s, {memory:.0f} MB")

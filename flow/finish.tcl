@@ -3,7 +3,7 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 set build $::env(FLOW_BUILD)
 
 set clock_tree_built 1
-# the routed stage: 8_route, or 8_eco where a level has a timing ECO
+# the routed stage: 8_route, or the last stage after it (8_eco, the timing ECO; 8_straps, the partition's supply straps)
 set routed [expr {[info exists ::env(FLOW_ROUTED)] ? $::env(FLOW_ROUTED) : "8_route"}]
 open_stage $build/$routed.odb constraints/$design.sdc $partition_views
 set_propagated_clock [all_clocks]

@@ -129,3 +129,58 @@ proc congestion_near {cells x y distance} {
   }
   return $sum
 }
+
+# TopMetal1 and TopMetal2 over a partition (flow/partition_straps.txt): kind (pins, top, fill) -> layer,
+# direction, first, step and width in um, in the partition's own frame, and for the fill its inset from the outline
+proc read_partition_straps {path} {
+  set straps {}
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} continue
+    set fields [expr {[lindex $line 0] eq "fill" ? 7 : 6}]
+    if {[llength $line] != $fields || [lindex $line 0] ni {pins top fill} || [lindex $line 2] ni {vertical horizontal}} {
+      error "straps: can't read the line '$line' of $path"
+    }
+    lassign $line kind layer direction first step width inset
+    if {[dict exists $straps $kind]} { error "straps: $path gives $kind twice" }
+    dict set straps $kind [dict create layer $layer direction $direction first $first step $step width $width]
+    if {$kind eq "fill"} { dict set straps $kind inset $inset }
+  }
+  close $handle
+  foreach kind {pins top fill} {
+    if {![dict exists $straps $kind]} { error "straps: $path gives no $kind" }
+  }
+  return $straps
+}
+
+# each shape of one kind over a partition instance: its centre, and its rectangle clipped to the instance (dbu)
+proc partition_straps {inst spec dbu} {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} { error "straps: [$inst getName] is placed $orient" }
+  set vertical [expr {[dict get $spec direction] eq "vertical"}]
+  set first [expr {round([dict get $spec first] * $dbu)}]
+  set step [expr {round([dict get $spec step] * $dbu)}]
+  set half [expr {round([dict get $spec width] * $dbu) / 2}]
+  set low [expr {$vertical ? [$box xMin] : [$box yMin]}]
+  set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
+  set mirrored [expr {$vertical ? $orient in {MY R180} : $orient in {MX R180}}]
+  set straps {}
+  for {set centre $first} {$centre - $half < $high - $low} {incr centre $step} {
+    set a [expr {max(0, $centre - $half)}]
+    set b [expr {min($high - $low, $centre + $half)}]
+    if {$b <= $a} continue
+    if {$mirrored} {
+      lassign [list [expr {$high - $centre}] [expr {$high - $b}] [expr {$high - $a}]] middle from to
+    } else {
+      lassign [list [expr {$low + $centre}] [expr {$low + $a}] [expr {$low + $b}]] middle from to
+    }
+    if {$vertical} {
+      lappend straps [list $middle [list $from [$box yMin] $to [$box yMax]]]
+    } else {
+      lappend straps [list $middle [list [$box xMin] $from [$box xMax] $to]]
+    }
+  }
+  return $straps
+}

@@ -2,8 +2,6 @@ import pya
 
 # klayout -zz -r scripts/fill_boxes.py -rd gds=FILLED.gds -rd out=BOXES.txt
 # one line a fill rectangle of the top cell: layer, then x0 y0 x1 y1 in um
-# In the partition's GDS, TopMetal1 and TopMetal2 hold only copies of the top's supply straps over it (drawn by
-# flow/fill.py): they are counted with the fill, as grounded metal that the partition's database lacks.
 layers = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5", 126: "TopMetal1", 134: "TopMetal2"}
 layout = pya.Layout()
 layout.read(gds)
@@ -13,7 +11,8 @@ count = 0
 with open(out, "w") as boxes:
     for number, name in layers.items():
         region = pya.Region()
-        for datatype in (22, 0) if top.name == "rcw_part" and name.startswith("TopMetal") else (22,):
+        # the partition's TopMetal2 is only its floating bands (flow/fill.py), drawn as datatype 0
+        for datatype in (22, 0) if top.name == "rcw_part" and name == "TopMetal2" else (22,):
             index = layout.find_layer(number, datatype)
             if index is not None:
                 region += pya.Region(top.shapes(index))

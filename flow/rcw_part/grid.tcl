@@ -14,9 +14,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # logic grid
-# The Metal5 straps run over the whole block, banks included, and are the block's supply pins. The top joins
-# them from TopMetal1, which stays free in this database; the GDS holds copies of the top's TopMetal1 and
-# TopMetal2 straps over the block (flow/partition_straps.txt, flow/fill.py).
+# The Metal5 straps run over the whole block, banks included. They are pins here only until the block's own
+# TopMetal1 straps, its supply pins, are drawn on the routed database (straps.tcl).
 define_pdn_grid -name core -voltage_domains CORE -pins Metal5
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $logic_strap_width -pitch $logic_strap_pitch \

@@ -67,6 +67,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 # layers whose supply wires above a width (um) need more space (um) to signal wires than the LEF gives
 set wide_spacing {}
+# room that the abstract adds on both sides of each band of the TopMetal2 fill (abstract.tcl), beyond the 2 um
+# that the router keeps from a blockage: the deck asks 5 um beside metal wider than 2.5 um
+set fill_band_space 3.0
 
 # timing ECO on the routed layout, against the corners' scaled wire loads (eco.tcl): the detailed routes left a
 # memory data input at +0.036 ns of hold and one net over the capacitance limit at sign-off (T22). The sign-off

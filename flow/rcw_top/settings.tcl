@@ -104,5 +104,11 @@ set wide_spacing {TopMetal1 {2.5 5.0} TopMetal2 {2.5 5.0}}
 # setup in T52 (make fill-timing), and in T53 the ECO's 0.30 ns left +0.317 ns at sign-off before the fill.
 set eco_setup_margin 0.45
 set eco_hold_margin 0.06
+# Flat timing counts the outputs to the range FFT and the Doppler engine from a register near the mean clock
+# arrival of all of clk_core's registers, the partitions' included, and the top alone from one near its own
+# registers' mean: in T61 the output dop_data[245] read +0.100 ns of hold in the flow's view and +0.035 ns flat.
+# The ECO therefore holds the outputs to the neighbours to 0.07 ns more than sign-off asks (constraints/rcw_top.sdc);
+# 2 of those 260 outputs lay under +0.13 ns in the flow's view.
+set eco_port_hold_extra 0.07
 set eco_cap_margin 5
 set eco_slew_margin 5

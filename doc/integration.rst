@@ -27,7 +27,8 @@ its kind must hold.
      - final layout with the layouts of its cells and macros merged in
    * - ``LEVEL.lef``
      - abstract, with every layer that the level uses blocked over its
-       whole area
+       whole area; the partition's TopMetal1 holds only its supply pins
+       and its TopMetal2 only the blockages of its bands
    * - ``LEVEL_CORNER.lib``
      - timing model of each corner (slow, typical, fast)
    * - ``LEVEL.v``, ``LEVEL_logic.v``
@@ -434,21 +435,22 @@ section Spare cells.
 
 Each level's GDS holds its own fill, drawn after the GDS is streamed from
 the routed database: metal fill on Metal1 to Metal5 in the partition, on
-Metal1 to Metal5 in the top's spine, channels and margins, and on
-TopMetal1 and TopMetal2 over the whole top, partitions included; Activ fill
-outside the cells; and decap cells in every free site of the rows. The
-partition's GDS also draws copies of the top's TopMetal1 and TopMetal2
-supply straps over it (24 µm every 89.02 µm north to south, 28 µm every
-100 µm east to west, in its own frame; ``flow/partition_straps.txt``),
-which the top draws on the same rectangles, so that the partition's GDS
-holds the quarter of each layer that the kit's density rules ask of it;
-in the merged GDS the copies join the top's supply nets. A partition placed
-anywhere else than the top's four places would need a top whose straps
-fall on the same rectangles. The kit's density rules pass on both levels'
-GDS (R7). The chip must not add fill to either level. The sign-off
-extraction, and so the SPEF and Liberty views of the hand-off, leave the
-fill out; its effect on the worst paths is in the Physical design
-document, section Timing with fill.
+Metal1 to Metal5, TopMetal1 and TopMetal2 in the top's spine, channels and
+margins (none over the partitions); Activ fill outside the cells; and
+decap cells in every free site of the rows. The partition's GDS also holds
+floating TopMetal2 bands, 28 µm wide every 100 µm east to west and 10 µm
+inside its outline (``flow/partition_straps.txt``), so that it holds the
+quarter of TopMetal2 that the kit's density rules ask of it, and its
+abstract blocks each band and 3 µm beside it on TopMetal2. The
+partition's supply pins are its own TopMetal1 straps, 24 µm wide every
+89.02 µm north to south, VSS first, from its southern edge to its northern
+edge; the top joins each at both ends and draws no supply metal over a
+partition. A partition placed elsewhere than the top's four places needs
+a top whose TopMetal1 straps or buses meet its straps' ends, and whose
+TopMetal2 keeps off the bands. The chip must not add fill to either level.
+The sign-off extraction, and so the SPEF and Liberty views of the
+hand-off, leave the fill and the bands out; their effect on the worst
+paths is in the Physical design document, section Timing with fill.
 
 Open items at release
 ---------------------
@@ -467,9 +469,9 @@ of a partition and of all levels, the top's shift hold cells, the
 partition's power), each with its figure, cause and attempts. What the chip team should know
 besides:
 
-* The partition's TopMetal1 and TopMetal2 hold only copies of the top's
-  straps over it; the top's routes and fill use both layers between the
-  straps. The pad ring and the package are outside every drop figure.
+* Over a partition the top routes on TopMetal1 between the partition's
+  straps, 5 µm off them, and on TopMetal2 between its bands. The pad ring
+  and the package are outside every drop figure.
 * The partition's timing models are written with its nominal extraction at
   every corner, so the top's own sign-off sees the partitions' arcs with
   nominal wire RC at the slow and fast corners; views written with the
@@ -492,9 +494,9 @@ besides:
   up to 0.54 pF against the 0.30 pF limit (runs/closure.rst, T22 to T29).
   The released layout passes the electrical check, but a change to the top
   can bring such nets back. The partitions' TopMetal1 and TopMetal2 stay
-  open to these routes between the straps, since filling them from the
-  partition made the top's global routing fail (runs/closure.rst, T47 to
-  T49).
+  open to these routes between the partitions' straps and bands; wider
+  bands, or the top's own TopMetal2 straps over the partitions, made the
+  top's global routing fail (runs/closure.rst, T47 to T49 and T61b).
 * The scan shift was simulated without timing, and no capture cycle or
   ATPG pattern was run; hold on the scan paths rests on the static timing
   of the shift mode.

@@ -4,8 +4,10 @@ Physical design
 The range-cube writer is built in IHP SG13G2 as two levels. The partition
 ``rcw_part`` is hardened once, with four banks and the logic of four
 channels, and is placed four times in the top ``rcw_top``. The partition
-routes on Metal1 to Metal5. The top adds TopMetal1 and TopMetal2, which
-carry its supply grid over the partitions. Sizes below are derived from the
+routes on Metal1 to Metal5 and draws its supply straps, which are its
+supply pins, on TopMetal1. The top routes on TopMetal1 and TopMetal2 as
+well, over the partitions too, and its supply grid meets the partitions'
+straps at their ends. Sizes below are derived from the
 plan's estimates. Where a run replaces an estimate, the measured figure is
 recorded in runs/ and the derivation is repeated with it.
 
@@ -268,7 +270,13 @@ Partition grid
      - horizontal
      - 2.0 µm
      - 37.8 µm
-     - whole core and across the banks, and the supply pins
+     - whole core and across the banks
+   * - TopMetal1
+     - vertical
+     - 24 µm
+     - 178.04 µm
+     - whole block, edge to edge, joined to Metal5 by TopVia1; the supply
+       pins (section Fill and density)
 
 The Metal5 straps cross the banks' Metal4 supply pins, which are 2.81 µm
 wide and run north to south. VSS pins and four of the VDD pins run the
@@ -306,14 +314,15 @@ Top grid
    * - TopMetal1
      - vertical
      - 10 µm
-     - 100 µm
-     - whole die, joined to the partitions' and the spine's Metal5 by
-       TopVia1
+     - 178.04 µm, on the partitions' straps' centres
+     - spine, channels and margins, joined to the spine's Metal5 by TopVia1;
+       each ends on a partition strap of its net (section Fill and density)
    * - TopMetal2
      - horizontal
      - 10 µm
      - 200 µm
-     - whole die, joined to TopMetal1 by TopVia2
+     - spine, channels and margins, not over the partitions; joined to
+       TopMetal1 by TopVia2
    * - TopMetal2 buses
      - horizontal
      - 40 µm
@@ -1044,7 +1053,7 @@ The partition's pitch is the reach itself. The top's registers lie in the
 300 µm spine, so its pitch of 140 µm is set by the count of about 1% of
 its placed cells rather than by the reach.
 
-.. list-table:: Spare cells as built (T54, the layouts of R7)
+.. list-table:: Spare cells as built (T61, the layouts of R9)
    :header-rows: 1
 
    * - Level
@@ -1061,14 +1070,16 @@ its placed cells rather than by the reach.
      - 47 (all on the lattice)
      - 376
      - 188
-     - 201.8 µm
+     - 192.8 µm
 
 ``scripts/check_floorplan.py`` checks every group's mix, every spare
 input's tie and every register's distance to a group on the placed DEF,
 and fails with a reach of 150 µm (``make check-floorplan-bad``). At the top,
 the route stage reports the groups against the global route's congestion:
-in T45, 6 of the 47 lie within 30 µm of a gcell over its adjusted capacity,
-all with free tracks. ``scripts/cell_classes.py`` counts the spares and
+in T45, 6 of the 47 lay within 30 µm of a gcell over its adjusted capacity,
+all with free tracks; in T61, 3 of the 47, the worst gcell 38 tracks over
+(a metal-only change there should route through the spare's neighbours'
+layers or pick the next group). ``scripts/cell_classes.py`` counts the spares and
 their ties as a class of their own, so the counts without spares stand
 beside the sign-off command's ``placed_cells``, which includes them.
 
@@ -1222,9 +1233,9 @@ partition are extracted with the top, which sees the partition's
 abstract, so their coupling to the partition's own wires is in neither
 level's figures.
 
-``make fill-timing`` on T54's layouts (those of R7, release 1.3's
-candidate), in the flow's own extraction, worst slack in ns without and
-with the fill:
+``make fill-timing`` on T61's layouts (those of R9, release 1.3's
+candidate; the main build's DEFs equal R9's), in the flow's own
+extraction, worst slack in ns without and with the fill:
 
 .. list-table::
    :header-rows: 1
@@ -1234,31 +1245,29 @@ with the fill:
      - With fill
      - Change
    * - partition, slow, setup
-     - +0.910
+     - +0.902
      - +0.891
-     - -0.019
+     - -0.011
    * - partition, fast, hold
      - +0.115
      - +0.120
      - +0.005
    * - top, slow, setup
-     - +0.755
-     - +0.662
-     - -0.093
+     - +0.607
+     - +0.518
+     - -0.089
    * - top, fast, hold
-     - +0.090
-     - +0.069
-     - -0.021
+     - +0.066
+     - +0.065
+     - -0.001
 
-At sign-off, without fill, R7 read +0.845 ns of setup and +0.085 ns of
-hold in the partition and +0.517 ns and +0.081 ns at the top; with these
-changes the top comes to about +0.42 ns and +0.06 ns, within the margins
-of +0.30 ns and +0.05 ns. R7 was stopped before its own checks, so the
-flat timing ran on the same layouts rebuilt in the main build (their DEFs
-equal R7's byte for byte): setup +0.513 ns without fill and +0.409 ns with
-it at the slow corner, hold +0.081 ns and +0.089 ns at the fast corner,
-insertion 4.735 ns and 4.876 ns, skew across the hierarchy 0.449 ns and
-0.438 ns, all within the margins.
+The flat timing on the same layouts (``make flat-timing`` and ``make
+flat-timing-fill`` in the main build) met setup at +0.493 ns without fill
+and +0.360 ns with it at the slow corner, hold at +0.071 ns with and
+without it at the fast corner, insertion 4.817 ns and 4.911 ns, and skew
+across the hierarchy 0.345 ns and 0.325 ns, all within the margins of
++0.30 ns, +0.05 ns, 5.1 ns and 0.8 ns. The sign-off figures of both
+levels are R9's (runs/release_r9.txt).
 
 Fill in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

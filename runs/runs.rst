@@ -983,3 +983,53 @@ runs are in the files named in the last column.
      - 0 (partition)
      - partition SIGNOFF FAIL on routing top_supply_layer alone: its own TopMetal2 straps lie above the locked TopMetal1; partition power 16.314 mW, clock skew 0.752 ns (0.210 in R7); flat timing of T60 in the main build failed (hold -0.025 ns, skew 0.993 ns); the flow went back to T54's (769309e)
      - release_r8.txt
+   * - T61a
+     - partition
+     - the partition's own TopMetal1 straps as its only supply pins, drawn in its grid stage; its GDS with floating TopMetal2 bands between the places of the top's straps
+     - +0.58
+     - 0
+     - +0.04
+     - 
+     - 
+     - every cell of the global placement moved against T54's, and the ECO left hold +0.04 ns in the flow's view; not kept: the straps go on the routed database instead
+     - closure.rst
+   * - T61b
+     - both
+     - the straps drawn on the partition's routed database (its placement and routes those of R7); the top's TopMetal2 straps over the partitions between the bands, joined to the partitions' straps by TopVia2 arrays of the grid stage (pdngen's macro grid stopped with PDN-0006)
+     - 
+     - 
+     - 
+     - total congestion 1,938
+     - 
+     - the top's global routing failed: the top's TopMetal2 capacity fell from 174,597 to 139,903 tracks, congestion 783 on Metal3 and 734 on Metal5 in the spine
+     - closure.rst
+   * - T61c
+     - both
+     - no supply metal of the top over a partition; each partition strap joined at both ends to the top's TopMetal1 strap on its centre or to a bus of the ring (the ring 10 µm off the core on the east)
+     - +0.902, +0.534
+     - 0
+     - +0.115, +0.059
+     - total congestion 1,370
+     - 0
+     - partition sign-off (whole, main build) FAIL on drc: TM2Fil.a1 (80 markers: TopMetal2 filler at most 10 µm wide) and M2.j (the fill took each TopMetal1 supply pin over a signal label below it for a signal pin and kept out of it on every layer), and on record; the top's sign-off --only slack,electrical,grid,macros,routing,clocks PASS; flat timing hold +0.035 ns on dop_data[245], under the +0.05 ns margin; fill-timing partition -0.004 / +0.006, top -0.088 / -0.001 ns
+     - closure.rst
+   * - T61d, T61e
+     - top
+     - the ECO holds the outputs to the neighbours to more hold than sign-off asks (0.03, then 0.07 ns)
+     - 
+     - 
+     - +0.035 flat
+     - 
+     - 
+     - no change: the ECO's setting was first out of the SDC's scope, then of the wrong sign (it eased the outputs' hold)
+     - closure.rst
+   * - T61
+     - both
+     - T61c with the bands drawn as floating metal (datatype 0), the fill's signal-pin keep-out layer by layer, and the ECO's extra hold of 0.07 ns on the outputs to the neighbours with the right sign (c97365a)
+     - +0.90, +0.61 (flow)
+     - 0
+     - +0.12, +0.07 (flow)
+     - total congestion 1,370
+     - 0
+     - flat timing PASS: setup +0.493 ns, hold +0.071 ns, insertion 4.817 ns, skew 0.345 ns; placed cells without spares 21,163 and 28,664 (hold cells at the top 1,873, 1,009 on the shift paths); release 1.3's layouts (R9)
+     - closure.rst

@@ -954,7 +954,10 @@ mux outputs is stretched. None of them saves more power than the clock
 tree's spread between layouts, so release 1.3 keeps release 1.2's
 placement and repair. What was not tried is a region that holds the
 extractor's mux logic next to its registers. The rows' decap cells add
-0.077 mW of leakage to each partition (section Fill and density).
+0.077 mW of leakage to each partition (section Fill and density). The
+partition's own TopMetal1 straps, drawn over its routed Metal5 wires,
+raise the extracted capacitance of the wires below them: R9 read
+16.037 mW on the same placement and routes that drew 16.006 mW in R7.
 
 Spare cells
 -----------

@@ -68,6 +68,10 @@ foreach inst [$block getInsts] {
     expr {$net eq "NULL" || [$net isSpecial] ? [continue] : [$net getName]}
   }]
 }
+# the route stage's blockages beside wide supply wires hold for the ECO's routes too: without them a rerouted net
+# ran 4.89 um beside the top's TopMetal2 strap over 370 um, against the deck's 5 um (TM2.bR, R9)
+set wide_blockages [wide_supply_blockages $block $wide_spacing]
+puts "eco: [llength $wide_blockages] blockages beside wide supply wires"
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
@@ -127,6 +131,7 @@ if {$antennas} {
   set antennas [check_antennas -report_file $build/logs/8_eco_antenna.rpt]
 }
 puts "eco: $antennas antenna violations"
+foreach blockage $wide_blockages { odb::dbObstruction_destroy $blockage }
 
 read_corner_parasitics $build/eco_after
 report_corners

@@ -184,3 +184,46 @@ proc partition_straps {inst spec dbu} {
   }
   return $straps
 }
+
+# Beside a supply wire wider than the limit, the deck asks for more space than the router knows over long runs, so
+# each such wire gets routing blockages of the difference along both long sides, for as long as routing lasts (the
+# route stage and the ECO's routes): the level's own supply wires, and at the top the partitions' TopMetal1 supply
+# straps (flow/partition_straps.txt), which the sign-off extraction also sees beside the top's routes over them.
+# The partitions' abstracts already hold the space beside their TopMetal2 fill. Returns the blockages.
+proc wide_supply_blockages {block wide_spacing} {
+  set blockages {}
+  set sides_of {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        lappend sides_of [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set part_pins [dict get [read_partition_straps flow/partition_straps.txt] pins]
+  set pin_layer [[ord::get_db_tech] findLayer [dict get $part_pins layer]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rcw_part"} continue
+    foreach strap [partition_straps $inst $part_pins [$block getDbUnitsPerMicron]] {
+      lappend sides_of [list $pin_layer {*}[lindex $strap 1]]
+    }
+  }
+  foreach shape $sides_of {
+    lassign $shape layer x0 y0 x1 y1
+    if {![dict exists $wide_spacing [$layer getName]]} continue
+    lassign [dict get $wide_spacing [$layer getName]] wide space
+    if {min($x1 - $x0, $y1 - $y0) <= round($wide * 1e3)} continue
+    set margin [expr {round($space * 1e3) - [$layer getSpacing]}]
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set sides [list [list $x0 $y1 $x1 [expr {$y1 + $margin}]] [list $x0 [expr {$y0 - $margin}] $x1 $y0]]
+    } else {
+      set sides [list [list $x1 $y0 [expr {$x1 + $margin}] $y1] [list [expr {$x0 - $margin}] $y0 $x0 $y1]]
+    }
+    foreach side $sides {
+      lappend blockages [odb::dbObstruction_create $block $layer {*}$side]
+    }
+  }
+  return $blockages
+}

@@ -41,44 +41,8 @@ foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
     }
   }
 }
-# Beside a supply wire wider than the limit, the deck asks for more space than the router knows over long
-# runs, so each such wire gets routing blockages of the difference along both long sides for as long as routing
-# lasts: the level's own supply wires, and at the top the partitions' TopMetal1 supply straps
-# (flow/partition_straps.txt), which the sign-off extraction also sees beside the top's routes over them. The
-# partitions' abstracts already hold the space beside their TopMetal2 fill.
-set wide_blockages {}
-proc wide_sides {block layer x0 y0 x1 y1} {
-  upvar wide_spacing wide_spacing wide_blockages wide_blockages
-  if {![dict exists $wide_spacing [$layer getName]]} return
-  lassign [dict get $wide_spacing [$layer getName]] wide space
-  if {min($x1 - $x0, $y1 - $y0) <= round($wide * 1e3)} return
-  set margin [expr {round($space * 1e3) - [$layer getSpacing]}]
-  if {$x1 - $x0 >= $y1 - $y0} {
-    set sides [list [list $x0 $y1 $x1 [expr {$y1 + $margin}]] [list $x0 [expr {$y0 - $margin}] $x1 $y0]]
-  } else {
-    set sides [list [list $x1 $y0 [expr {$x1 + $margin}] $y1] [list [expr {$x0 - $margin}] $y0 $x0 $y1]]
-  }
-  foreach side $sides {
-    lappend wide_blockages [odb::dbObstruction_create $block $layer {*}$side]
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} continue
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      wide_sides $block [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-  }
-}
-set part_pins [dict get [read_partition_straps flow/partition_straps.txt] pins]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rcw_part"} continue
-  set layer [[ord::get_db_tech] findLayer [dict get $part_pins layer]]
-  foreach strap [partition_straps $inst $part_pins [$block getDbUnitsPerMicron]] {
-    wide_sides $block $layer {*}[lindex $strap 1]
-  }
-}
+# routing blockages beside wide supply wires for as long as routing lasts (wide_supply_blockages, flow/kit.tcl)
+set wide_blockages [wide_supply_blockages $block $wide_spacing]
 puts "route: [llength $wide_blockages] blockages beside wide supply wires"
 
 global_route -congestion_report_file $build/logs/8_congestion.rpt -verbose

@@ -1033,3 +1033,23 @@ runs are in the files named in the last column.
      - 0
      - flat timing PASS: setup +0.493 ns, hold +0.071 ns, insertion 4.817 ns, skew 0.345 ns; placed cells without spares 21,163 and 28,664 (hold cells at the top 1,873, 1,009 on the shift paths); release 1.3's layouts (R9)
      - closure.rst
+   * - R9
+     - both
+     - release run in a clean clone of c97365a4de424cb37cb64ace9e0fff7cc74c16c8 (T61's layouts; make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4), stopped in the top's --release run
+     - +0.837, +0.534
+     - 0
+     - +0.086, +0.059
+     - 
+     - 1 (top)
+     - partition SIGNOFF PASS, whole and --release, with density (TopMetal1 27.35%, TopMetal2 26.89%) and the extra rules, 16.037 mW; top SIGNOFF FAIL on drc alone: one TM2.bR marker, a net that the ECO routed again 4.89 µm beside a TopMetal2 strap over 370 µm, where the ECO's routes had no blockages beside wide supply wires; its lvs, levels, grid, ir (0.202%) and density (TopMetal1 31.83%, TopMetal2 33.07%) passed; 83.53 mW
+     - release_r9.txt
+   * - A8
+     - top
+     - scripts/antenna_strict.sh on R9's top GDS in its clone (ANTENNA_THREADS=4)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - ANTENNA PASS: 29 rules, 0 markers, 1,463 s
+     - release_r9.txt

@@ -4,8 +4,8 @@ Integration
 The range-cube writer is delivered in IHP SG13G2 as the top ``rcw_top``,
 which holds four placements of the partition ``rcw_part``. Both levels are
 handed over. Runs named below (R3, H3 and so on) are those of the table
-of runs; R7 is the release run of release 1.3's best candidate, a ``make signoff``
-in a clean clone; no ``make handoff`` has been run on release 1.3. R3 and H3 were those of release 1.2. R2 and H2 were the runs of release 1.1, R1 and H1 those of release
+of runs; R9 and R10 are the release runs of release 1.3's candidates, each a
+``make signoff`` in a clean clone, R10 followed by ``make handoff``. R3 and H3 were those of release 1.2. R2 and H2 were the runs of release 1.1, R1 and H1 those of release
 1.0.
 
 Hand-off views
@@ -455,15 +455,15 @@ paths is in the Physical design document, section Timing with fill.
 Open items at release
 ---------------------
 
-Release 1.3 is not signed off. Its best candidate,
-``8dedb1cbc83bea967355def3ac33f29a8434eea2`` (T54's layouts, run R7), passed
-the partition's runs, whole and ``--release``, with the density rules and
-the kit's extra rules, and every check of the top's whole run but its lvs,
-which reads each top strap that lies on the partition's copy of it as a
-wire touching metal inside the partition that is not a pin (152 faults).
-The requirements let the partition use TopMetal1 but not TopMetal2, so the
-kit's rule TM2.c on the partition's GDS alone has no clean answer yet
-(runs/closure.rst, section R7 and the partition's own straps).
+Release 1.3 is not signed off yet. In R9
+(``c97365a4de424cb37cb64ace9e0fff7cc74c16c8``) the partition passed, whole
+and ``--release``, with the density rules and the kit's extra rules, and
+the top's whole run passed every check but its drc, which found one
+TM2.bR marker on a net that the ECO had routed again beside a TopMetal2
+strap. The ECO now keeps the route stage's blockages beside wide supply
+wires; R10 (``6ad60d4408f1dc0e1984431bc49d4870785444bb``) is the release
+run of that commit (runs/runs.rst). The kit's extra DRC rules have not
+been run on the top of release 1.3.
 ``signoff/pending`` lists the goals that the release misses (placed cells
 of a partition and of all levels, the top's shift hold cells, the
 partition's power), each with its figure, cause and attempts. What the chip team should know

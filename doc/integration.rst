@@ -461,8 +461,9 @@ and ``--release``, with the density rules and the kit's extra rules, and
 the top's whole run passed every check but its drc, which found one
 TM2.bR marker on a net that the ECO had routed again beside a TopMetal2
 strap. The ECO now keeps the route stage's blockages beside wide supply
-wires; R10 (``6ad60d4408f1dc0e1984431bc49d4870785444bb``) is the release
-run of that commit (runs/runs.rst). The kit's extra DRC rules have not
+wires; in R10 (``6ad60d4408f1dc0e1984431bc49d4870785444bb``) both levels'
+whole runs passed, and the partition's ``--release`` run; the top's
+``--release`` run and ``make handoff`` are recorded in runs/release_r10.txt. The kit's extra DRC rules have not
 been run on the top of release 1.3.
 ``signoff/pending`` lists the goals that the release misses (placed cells
 of a partition and of all levels, the top's shift hold cells, the

@@ -1053,3 +1053,13 @@ runs are in the files named in the last column.
      - 0
      - ANTENNA PASS: 29 rules, 0 markers, 1,463 s
      - release_r9.txt
+   * - R10
+     - both
+     - release run in a clean clone of 6ad60d4408f1dc0e1984431bc49d4870785444bb (T62: T61 with the ECO's routes kept off wide supply wires; make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4, then make handoff)
+     - +0.837, +0.534
+     - 0
+     - +0.086, +0.059
+     - 
+     - 0
+     - partition SIGNOFF PASS, whole (29 checks) and --release (30), with density and the extra rules; top whole run SIGNOFF PASS (30 checks: drc with density, 590 rules, lvs, levels, grid, ir 0.202%); 16.037 mW and 83.53 mW; the top's --release run, the own checks and make handoff followed (runs/release_r10.txt)
+     - release_r10.txt

@@ -3,32 +3,32 @@ rcw_part,bench_ct_latency_cycles,12
 rcw_part,bench_cycles,11352
 rcw_part,bench_in_cycles_per_beat,2
 rcw_part,bench_out_cycles_per_bin_chirp,2
-rcw_part,cell_area_um2,478633
+rcw_part,cell_area_um2,482130
 rcw_part,core_area_um2,2.9164e+06
 rcw_part,die_area_um2,2.96967e+06
 rcw_part,excepted_endpoints,0
 rcw_part,exceptions,8
-rcw_part,hold_slack_ns,0.085233
+rcw_part,hold_slack_ns,0.086216
 rcw_part,period_ns,9.708
-rcw_part,power_mw,16.018
-rcw_part,setup_slack_ns,0.697714
+rcw_part,power_mw,16.0368
+rcw_part,setup_slack_ns,0.837184
 rcw_part,synth_cells,15985
 rcw_part,timed_endpoints,32758
-rcw_part,wire_length_um,1.81494e+06
+rcw_part,wire_length_um,1.75388e+06
 rcw_top,bench_ct_latency_cycles,12
 rcw_top,bench_cycles,11352
 rcw_top,bench_in_cycles_per_beat,2
 rcw_top,bench_out_cycles_per_bin_chirp,2
-rcw_top,cell_area_um2,751760
+rcw_top,cell_area_um2,758437
 rcw_top,core_area_um2,1.3247e+07
 rcw_top,die_area_um2,1.43613e+07
 rcw_top,excepted_endpoints,3762
 rcw_top,exceptions,15
-rcw_top,hold_slack_ns,0.102792
+rcw_top,hold_slack_ns,0.058956
 rcw_top,max_delays_ns,9.708
 rcw_top,period_ns,9.708
-rcw_top,power_mw,83.937
-rcw_top,setup_slack_ns,0.48303
+rcw_top,power_mw,83.5302
+rcw_top,setup_slack_ns,0.534074
 rcw_top,synth_cells,17573
 rcw_top,timed_endpoints,59047
-rcw_top,wire_length_um,3.84687e+06
+rcw_top,wire_length_um,3.76966e+06

@@ -48,7 +48,7 @@ every mode and corner, each port's worst setup and hold slack on the top's
 models must agree with its netlist within 0.050 ns, the hold uncertainty
 (``rcw_top_liberty_check.txt``).
 
-On the released layout (H3) every port agrees within 0.010 ns, the largest
+On release 1.2's layout (H3) every port agrees within 0.010 ns, and on R10's within 0.037 ns, the largest
 difference being ``dop_data[140]`` in slow setup. Release 1.0 failed this
 check by 0.078 ns on 11 inputs whose first cell lay about 1.1 mm inside the
 die; the top's flow now places the lone buffer of such an input at its port
@@ -461,9 +461,10 @@ and ``--release``, with the density rules and the kit's extra rules, and
 the top's whole run passed every check but its drc, which found one
 TM2.bR marker on a net that the ECO had routed again beside a TopMetal2
 strap. The ECO now keeps the route stage's blockages beside wide supply
-wires; in R10 (``6ad60d4408f1dc0e1984431bc49d4870785444bb``) both levels'
-whole runs passed, and the partition's ``--release`` run; the top's
-``--release`` run and ``make handoff`` are recorded in runs/release_r10.txt. The kit's extra DRC rules have not
+wires; in R10 (``6ad60d4408f1dc0e1984431bc49d4870785444bb``) both levels
+passed, whole and ``--release``, and ``make handoff`` passed
+(runs/release_r10.txt). The power check's DEF reader failed on the
+partition's straps in that run and passed on its build once fixed. The kit's extra DRC rules have not
 been run on the top of release 1.3.
 ``signoff/pending`` lists the goals that the release misses (placed cells
 of a partition and of all levels, the top's shift hold cells, the

@@ -1061,5 +1061,5 @@ runs are in the files named in the last column.
      - +0.086, +0.059
      - 
      - 0
-     - partition SIGNOFF PASS, whole (29 checks) and --release (30), with density and the extra rules; top whole run SIGNOFF PASS (30 checks: drc with density, 590 rules, lvs, levels, grid, ir 0.202%); 16.037 mW and 83.53 mW; the top's --release run, the own checks and make handoff followed (runs/release_r10.txt)
+     - SIGNOFF PASS at both levels, whole (partition 29 checks, top 30) and --release (30 and 31), with density, the partition's runs with the extra rules; 16.037 mW and 83.53 mW, drop 0.040% and 0.202%; own checks: flat timing PASS (+0.493 / +0.071 ns, with fill +0.360 / +0.071), scan, four-state and MBIST with both fault polarities PASS, power check FAIL on its own DEF reader (two straps read as vias), PASS on R10's build once fixed (drop 0.302% at 1.25 times, metal at most 14.4% of its current limit); make handoff PASS, Liberty within 0.037 ns
      - release_r10.txt

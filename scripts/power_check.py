@@ -220,6 +220,9 @@ def read_def(path, nets, tech_vias, kinds, cut_sizes):
             points = []
             while index < len(words) and words[index] not in ("NEW", ";", "ROUTED", "FIXED", "COVER", "SHIELD"):
                 token = words[index]
+                # a net's next wiring section ('+ ROUTED ...', as where a later stage added straps) ends this one
+                if token == "+" and words[index + 1] in ("ROUTED", "FIXED", "COVER", "SHIELD"):
+                    break
                 if token == "+":
                     index += 3 if words[index + 1] == "SHAPE" or words[index + 1] == "MASK" else 2
                     continue

@@ -48,8 +48,8 @@ every mode and corner, each port's worst setup and hold slack on the top's
 models must agree with its netlist within 0.050 ns, the hold uncertainty
 (``rcw_top_liberty_check.txt``).
 
-On release 1.2's layout (H3) every port agrees within 0.010 ns, and on R10's within 0.037 ns, the largest
-difference being ``dop_data[140]`` in slow setup. Release 1.0 failed this
+On release 1.2's layout (H3) every port agrees within 0.010 ns, the largest
+difference being ``dop_data[140]`` in slow setup; on R10's, within 0.037 ns. Release 1.0 failed this
 check by 0.078 ns on 11 inputs whose first cell lay about 1.1 mm inside the
 die; the top's flow now places the lone buffer of such an input at its port
 (Physical design document, section Input ports' first cells). In R3's

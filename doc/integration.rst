@@ -4,8 +4,11 @@ Integration
 The range-cube writer is delivered in IHP SG13G2 as the top ``rcw_top``,
 which holds four placements of the partition ``rcw_part``. Both levels are
 handed over. Runs named below (R3, H3 and so on) are those of the table
-of runs; R9 and R10 are the release runs of release 1.3's candidates, each a
-``make signoff`` in a clean clone, R10 followed by ``make handoff``. R3 and H3 were those of release 1.2. R2 and H2 were the runs of release 1.1, R1 and H1 those of release
+of runs; R11 is the release run of release 1.3
+(``7e790b177cde853d3550ecaeec2e65fa6d6d050b``): ``make signoff``, ``make
+handoff`` and ``make drc-extra`` (D6) in a clean clone, with the strict
+antenna deck on the top's GDS (A9). R9 and R10 ran earlier candidates, R10
+on the same layouts. R3 and H3 were those of release 1.2. R2 and H2 were the runs of release 1.1, R1 and H1 those of release
 1.0.
 
 Hand-off views
@@ -49,7 +52,8 @@ models must agree with its netlist within 0.050 ns, the hold uncertainty
 (``rcw_top_liberty_check.txt``).
 
 On release 1.2's layout (H3) every port agrees within 0.010 ns, the largest
-difference being ``dop_data[140]`` in slow setup; on R10's, within 0.037 ns. Release 1.0 failed this
+difference being ``dop_data[140]`` in slow setup; on release 1.3's (R10
+and R11), within 0.037 ns, on ``dop_req_bin[6]`` in slow setup. Release 1.0 failed this
 check by 0.078 ns on 11 inputs whose first cell lay about 1.1 mm inside the
 die; the top's flow now places the lone buffer of such an input at its port
 (Physical design document, section Input ports' first cells). In R3's
@@ -455,17 +459,11 @@ paths is in the Physical design document, section Timing with fill.
 Open items at release
 ---------------------
 
-Release 1.3 is not signed off yet. In R9
-(``c97365a4de424cb37cb64ace9e0fff7cc74c16c8``) the partition passed, whole
-and ``--release``, with the density rules and the kit's extra rules, and
-the top's whole run passed every check but its drc, which found one
-TM2.bR marker on a net that the ECO had routed again beside a TopMetal2
-strap. The ECO now keeps the route stage's blockages beside wide supply
-wires; in R10 (``6ad60d4408f1dc0e1984431bc49d4870785444bb``) both levels
-passed, whole and ``--release``, and ``make handoff`` passed
-(runs/release_r10.txt). The power check's DEF reader failed on the
-partition's straps in that run and passed on its build once fixed. The kit's extra DRC rules have not
-been run on the top of release 1.3.
+Release 1.3 is signed off in R11 (runs/release_r11.txt): both levels
+passed, whole and ``--release``, with the density rules; every own check
+passed; ``make handoff`` passed; and in the same clone the kit's extra
+DRC rules with the density rules on the filled top (D6) and the strict
+antenna deck on its GDS (A9) found no marker.
 ``signoff/pending`` lists the goals that the release misses (placed cells
 of a partition and of all levels, the top's shift hold cells, the
 partition's power), each with its figure, cause and attempts. What the chip team should know
@@ -480,7 +478,7 @@ besides:
   corners' RC differed by up to 0.117 ns in clock-to-output and 0.054 ns in
   setup over their tables on release 1.1 (V1). Flat timing, which reads the
   partitions' netlists and their SPEF scaled to each corner, covers the
-  hierarchy at +0.588 ns (+0.520 ns with fill) setup and +0.101 ns (+0.105 ns with fill) hold (R5). It scales only the
+  hierarchy at +0.493 ns (+0.360 ns with fill) setup and +0.071 ns (+0.071 ns with fill) hold (R11). It scales only the
   capacitance of the nominal extraction, by 1.12 and 0.88. It reads the
   libraries that the sign-off command reads (cell library revision 0.1.3);
   the kit's later revision 0.1.4 gives the cross-check F3.
@@ -504,8 +502,8 @@ besides:
   of the shift mode.
 * Mutants that no legal stimulus reaches survive, with the argument for
   each, in the Testbench document, section Known survivors.
-* The placed cell counts (21,511 a partition and 28,431 at the top by the
-  sign-off command's count, 21,163 and 27,867 without the spare cells and
-  their ties, 112,519 over all levels without them) are well above the
+* The placed cell counts (21,511 a partition and 29,228 at the top by the
+  sign-off command's count in R11, 21,163 and 28,664 without the spare
+  cells and their ties, 113,316 over all levels without them) are well above the
   estimates, which the synthesized counts meet (81,509 against 82,000); the
   classes are in the Physical design document, section Cells by class.

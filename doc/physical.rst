@@ -1056,7 +1056,7 @@ The partition's pitch is the reach itself. The top's registers lie in the
 300 µm spine, so its pitch of 140 µm is set by the count of about 1% of
 its placed cells rather than by the reach.
 
-.. list-table:: Spare cells as built (T61, the layouts of R9)
+.. list-table:: Spare cells as built (T61 and T62, the layouts of R9 to R11, which place the same cells)
    :header-rows: 1
 
    * - Level
@@ -1236,9 +1236,9 @@ partition are extracted with the top, which sees the partition's
 abstract, so their coupling to the partition's own wires is in neither
 level's figures.
 
-``make fill-timing`` on T61's layouts (those of R9, release 1.3's
-candidate; the main build's DEFs equal R9's), in the flow's own
-extraction, worst slack in ns without and with the fill:
+``make fill-timing`` in the release run R11, on release 1.3's layouts
+(T62's; the same figures came on T61's in the main build), in the flow's
+own extraction, worst slack in ns without and with the fill:
 
 .. list-table::
    :header-rows: 1
@@ -1265,12 +1265,12 @@ extraction, worst slack in ns without and with the fill:
      - -0.001
 
 The flat timing on the same layouts (``make flat-timing`` and ``make
-flat-timing-fill`` in the main build) met setup at +0.493 ns without fill
+flat-timing-fill`` in R11) met setup at +0.493 ns without fill
 and +0.360 ns with it at the slow corner, hold at +0.071 ns with and
 without it at the fast corner, insertion 4.817 ns and 4.911 ns, and skew
 across the hierarchy 0.345 ns and 0.325 ns, all within the margins of
 +0.30 ns, +0.05 ns, 5.1 ns and 0.8 ns. The sign-off figures of both
-levels are R9's (runs/release_r9.txt).
+levels are R11's (runs/release_r11.txt), equal to R9's on T61's layouts.
 
 Fill in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

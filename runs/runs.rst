@@ -1063,3 +1063,33 @@ runs are in the files named in the last column.
      - 0
      - SIGNOFF PASS at both levels, whole (partition 29 checks, top 30) and --release (30 and 31), with density, the partition's runs with the extra rules; 16.037 mW and 83.53 mW, drop 0.040% and 0.202%; own checks: flat timing PASS (+0.493 / +0.071 ns, with fill +0.360 / +0.071), scan, four-state and MBIST with both fault polarities PASS, power check FAIL on its own DEF reader (two straps read as vias), PASS on R10's build once fixed (drop 0.302% at 1.25 times, metal at most 14.4% of its current limit); make handoff PASS, Liberty within 0.037 ns
      - release_r10.txt
+   * - R11
+     - both
+     - release run in a clean clone of 7e790b177cde853d3550ecaeec2e65fa6d6d050b (release 1.3: R10's commit with the power check's DEF reader fixed and records; make top, make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4, make handoff, then make drc-extra alone); DEFs and netlists byte for byte R10's
+     - +0.837, +0.534
+     - 0
+     - +0.086, +0.059
+     - 
+     - 0
+     - SIGNOFF PASS at both levels, whole (partition 29 checks, top 30) and --release (30 and 31), with density, the partition's runs with the extra rules; 16.037 mW and 83.53 mW, drop 0.040% and 0.202%; own checks all PASS: flat timing (+0.493 / +0.071 ns, with fill +0.360 / +0.071), scan shift (16 and 96 chains), four-state, MBIST with both fault polarities, power check (0.302% across the levels at 1.25 times, metal at most 14.4% of its current limit); make handoff PASS, Liberty within 0.037 ns; the record left runs/signoff.csv unchanged
+     - release_r11.txt
+   * - A9
+     - top
+     - scripts/antenna_strict.sh on R11's top GDS in its clone (ANTENNA_THREADS=4), beside R11's partition run; make antenna-strict itself had stopped at once, started beside make signoff in the same build, on a checksum file that the other make had moved
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - ANTENNA PASS: 29 rules, 0 markers, 1,481 s
+     - release_r11.txt
+   * - D6
+     - top
+     - make drc-extra (signoff run signoff/rcw_top_drc.toml --only drc -j 4, the extra rules and density) in R11's clone after its whole runs and make handoff, alone on the machine
+     - 
+     - 
+     - 
+     - 
+     - 0 (no marker in any part, inside the partitions' outlines too)
+     - drc PASS, 862 rules with density, 2,838 s
+     - release_r11.txt

@@ -765,7 +765,7 @@ by timing and leaves the netlist alone; ``flow/ties.tcl`` then cuts each
 constant's loads by recursive halving into the fewest clusters of eight or
 fewer, each with a tie cell at its centre (687 in a partition for 5,492
 loads, 1,009 at the top for 8,067), and the repairs keep the clusters
-(``set_opt_config -keep_tie_cells``). The repair still gives each memory
+(the hook ``keep_tie_cells`` of tools/layout_hooks.tcl, listed in tools/README.rst). The repair still gives each memory
 input its own tie cell, 454 more in a partition. No buffer stands on a
 constant. The synthesized inner buffers are removed and the wide nets
 buffered on the placement: at the partition by the place stage's repair, at

@@ -802,7 +802,17 @@ about 200 to 800 cells at the top's ECO and 120 at the partition's in the
 trials. Now the
 margin goes into the clocks' hold uncertainty for the repair and the repair
 aims just under zero, where it pads nothing more (``repair_hold`` in
-``flow/kit.tcl``).
+``flow/kit.tcl``). At the top's tree stage it still did: in release 1.3's
+layouts 880 of that stage's 1,535 hold cells stood one each before a scan
+input of the response buffer whose slack met the margin (941 in the final
+layout, of 1,009 on shift paths). Since T63, after release 1.3, the top's
+tree stage gives cells only to the ends under its margin (the hook
+``hold_at_missed_ends`` of tools/, set by ``tree_hold_at_missed_ends`` in
+``flow/rcw_top/settings.tcl``): 626 cells there, and in the final top 938
+hold cells, 227 on shift paths, with flat timing at +0.511 ns setup and
++0.069 ns hold (runs/closure.rst, section The top's hold cells kept in
+hand). The route and ECO stages and the partition repair as before. No
+release holds T63 yet.
 
 *Hold repair at the ports.* The sign-off command reads the top's
 constraints once a corner, and the neighbours' late clock arrival there is

@@ -62,7 +62,14 @@ report_corners
 repair_design
 # -skip_last_gasp: no change of the clock tree for setup; the tree stays as built and balanced
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_hold $hold_margin
+# With tree_hold_at_missed_ends set (the top), cells go only to the ends under the margin: the repair's default also
+# gave cells to ends that met it, to keep some slack in hand, and at the top those were nearly all scan shift ends of
+# the response buffer (880 of 1,535 hold cells at this stage, T63).
+if {[info exists tree_hold_at_missed_ends] && $tree_hold_at_missed_ends} {
+  repair_hold $hold_margin {*}[hold_at_missed_ends]
+} else {
+  repair_hold $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -1093,3 +1093,13 @@ runs are in the files named in the last column.
      - 0 (no marker in any part, inside the partitions' outlines too)
      - drc PASS, 862 rules with density, 2,838 s
      - release_r11.txt
+   * - T63
+     - top
+     - after release 1.3: the tree stage's hold repair gives cells only to the ends under its margin (hook hold_at_missed_ends, tree_hold_at_missed_ends in the top's settings); in a worktree with the main build's results, make top, the sign-off command's whole runs of both levels, make flat-timing and make flat-timing-fill, the scan, four-state and MBIST runs; the partition's DEF equals release 1.3's
+     - +0.837, +0.533
+     - 0
+     - +0.086, +0.060
+     - 
+     - 0
+     - SIGNOFF PASS partition (30 checks) and top (31), whole; top 83.52 mW, drop 0.201%; top placed cells without spares 27,748 (28,664), hold cells 938 (1,873), 227 on shift paths (1,009); tree stage 626 hold cells (1,535); flat +0.511 / +0.069 ns, with fill +0.377 / +0.070, insertion 4.832, skew 0.357; scan shift (16 and 96 chains), four-state and MBIST PASS; not a release
+     - closure.rst

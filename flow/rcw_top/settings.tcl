@@ -72,6 +72,10 @@ set setup_margin 0.25
 # corner, so a margin of 0.10 ns there turned 20 ps of placement noise into 1,300 to 2,800 hold cells (T38 to
 # T41). The routes and the ECO stage repair to 0.05 and 0.06 ns on extracted wires.
 set hold_margin 0.08
+# The tree stage's repair gives cells only to the ends under that margin (flow/cts.tcl): with the repair's default,
+# which also gave cells to ends that met the margin, 880 of its 1,535 hold cells stood before scan inputs of the
+# response buffer whose slack was above it; with this 24 do (T63).
+set tree_hold_at_missed_ends 1
 # On global routes the top's clock trunks read heavier than they extract, and a repair to 0.10 ns there added 449
 # hold cells (T33); to 0.05 ns it adds about 40 and the ECO stage holds 0.06 ns on the extracted wires (T35).
 set route_hold_margin 0.05

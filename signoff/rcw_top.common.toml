@@ -1,10 +1,5 @@
-# settings of the top that every configuration of it shares; each configuration includes the locked limits too
-design = "designs/rcw_top.json"
-
-[files]
-synth = "build/rcw_top/1_synth/rcw_top.v"
-def = "build/rcw_top/final.def"
-gds = "build/rcw_top/final.gds"
+# settings of the top that every configuration of it shares; each configuration includes the locked limits too,
+# and names its own design and [files], since included files add up and none can override another
 
 # supply taps where the pad ring's straps land on the TopMetal2 buses: three on the north edge, two on the south
 [power]

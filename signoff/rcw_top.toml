@@ -1,4 +1,10 @@
 include = ["signoff/rcw_top.limits.toml", "signoff/rcw_top.common.toml"]
+design = "designs/rcw_top.json"
+
+[files]
+synth = "build/rcw_top/1_synth/rcw_top.v"
+def = "build/rcw_top/final.def"
+gds = "build/rcw_top/final.gds"
 
 # The kit's extra rules run on one core and take over an hour on a die of this size; a release of over
 # 10,000 cells leaves them out too. They run on the top by signoff/rcw_top_drc.toml (make drc-extra), and

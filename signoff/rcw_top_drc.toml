@@ -4,7 +4,13 @@
 # in 3,899 s with -j 4, and in 2,272 s and 3,046 s with -j 6.
 name = "rcw_top"
 include = ["signoff/rcw_top.limits.toml", "signoff/rcw_top.common.toml"]
+design = "designs/rcw_top.json"
 patience = 4
+
+[files]
+synth = "build/rcw_top/1_synth/rcw_top.v"
+def = "build/rcw_top/final.def"
+gds = "build/rcw_top/final.gds"
 
 [decks]
 density = true

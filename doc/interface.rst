@@ -234,10 +234,30 @@ are:
      - ``FRAMING.sof`` set; the current frame is abandoned and this beat starts
        a new frame
    * - ``fft_sof`` low on the beat after a complete frame, or while hunting
-     - beat discarded; ``FRAMING.sof`` set, except while hunting after reset
+     - beat discarded; ``FRAMING.sof`` set, except while hunting after a
+       core reset before any beat with ``fft_sof`` high has been accepted:
+       there revision 0x02 sets ``FRAMING.lost`` and revision 0x01 sets
+       nothing
    * - ``fft_eoc`` low on bin ``NUM_BINS`` - 1, or high on any other bin
      - ``FRAMING.eoc`` set; the frame is abandoned, this beat discarded, and
        the port hunts
+
+After a core reset the port is quiet until it accepts a beat with
+``fft_sof`` high, whether or not that beat starts a frame: with ``fft_eoc``
+high it sets ``FRAMING.eoc``, and beats discarded after it set
+``FRAMING.sof``, not ``FRAMING.lost``. Each accepted beat with ``fft_sof``
+low while the port is quiet sets ``FRAMING.lost`` (revision 0x02), so the
+host can tell that the range FFT sent data before the block was ready.
+
+A ``FRAMING`` bit is set at a ``clk_core`` rising edge and reads set from
+the cycle after it. ``lost`` is set at the edge that accepts the beat
+(``fft_valid`` and ``fft_ready`` high), ``sof`` and ``eoc`` one edge later.
+A register write takes effect at the fourth ``clk_core`` rising edge after
+the ``clk_cfg`` rising edge at which the block first samples ``cfg_req``
+high (two synchronizer stages, the access and the write). A ``FRAMING`` bit
+that is set at the edge at which a write of 1 clears it stays set: for
+``lost``, a beat accepted at that edge wins over the clear, and a beat
+accepted one edge earlier is cleared.
 
 Port timing
 ~~~~~~~~~~~
@@ -305,8 +325,9 @@ writes. Reset values apply after a core reset.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5243_01nn
-     - bits [7:0] ``NUM_BINS`` (0x40), bits [31:8] 0x524301
+     - 0x5243_rrnn
+     - bits [7:0] ``NUM_BINS`` (0x40), bits [15:8] the layout revision
+       ``rr`` (see Revisions), bits [31:16] 0x5243
    * - 0x01
      - ``STATUS``
      - RO
@@ -318,8 +339,10 @@ writes. Reset values apply after a core reset.
      - ``FRAMING``
      - RW1C
      - 0
-     - sticky error bits: [0] ``sof``, [1] ``eoc``, [2] ``bin``; writing 1
-       clears a bit
+     - sticky error bits: [0] ``sof``, [1] ``eoc``, [2] ``bin``, [3]
+       ``lost`` (revision 0x02; 0 in revision 0x01); writing 1 clears a
+       bit, and a bit set in the cycle of the clear stays set (see Input
+       port)
    * - 0x03
      - ``COMMIT``
      - RW
@@ -359,6 +382,33 @@ from 4 to 12 and for the budget. When both hold, the staging table is copied
 into the committed table in one cycle and both error bits of ``COMMIT`` are
 cleared. Otherwise the matching error bit is set and the committed table is
 unchanged. The next frame to start takes the committed table.
+
+Revisions
+~~~~~~~~~
+
+The layout revision in ``ID`` bits [15:8] tells apart layouts of one
+design that differ in function. A revision changes only the metal layers,
+so both come from the same base layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layout
+     - ``ID`` with ``NUM_BINS`` = 64
+     - Differences
+   * - 0x01
+     - release 1.4
+     - 0x5243_0140
+     - ``FRAMING`` bit 3 reads 0; a beat discarded while the port is quiet
+       after a core reset sets no bit
+   * - 0x02
+     - the metal-only change on release 1.4's base layers
+     - 0x5243_0240
+     - ``FRAMING.lost`` (bit 3), set by a beat with ``fft_sof`` low accepted
+       while the port is quiet after a core reset (see Input port)
+
+Every other register, port and cycle is the same in both revisions.
 
 Partition ports
 ---------------
@@ -589,7 +639,8 @@ Where requests meet
    * - Register access against ``rst_core_n``
      - no access is acknowledged while the core is in reset; an access in
        flight is carried out once the core has left reset; writes are safe
-       to repeat
+       to repeat, except that a write that clears ``FRAMING.lost`` and is
+       repeated after a core reset can erase a ``lost`` set since the reset
    * - Register access against ``rst_cfg_n``
      - the register port's handshake is cleared; an access whose request the
        core has already taken is completed in the core and its acknowledge
@@ -602,7 +653,13 @@ Where requests meet
      - ``fft_ready``, ``dop_req_ready`` and ``dop_valid`` fall asynchronously
        and stay low until the reset has passed the partitions' reset
        pipeline; frames and requests in progress are lost, both buffers are
-       empty, and the committed table returns to its reset value
+       empty, and the committed table returns to its reset value; in
+       revision 0x02 ``FRAMING.lost`` is set once the port has accepted a
+       beat of the interrupted frame after the reset, and since the
+       register port leaves reset later than the input port, the first
+       access after the reset can already read it set. With the source idle
+       the reset clears it, and an access in the first cycle after the
+       reset reads 0
 
 Resets
 ------

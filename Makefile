@@ -341,3 +341,4 @@ pictures: part top
 include ci.mk
 include power.mk
 include handoff.mk
+include eco.mk

@@ -1,0 +1,39 @@
+# The top after the metal-only change of revision 0x02 (FRAMING.lost and the layout revision in ID), made on
+# release 1.4's routed top by flow/rcw_top/eco_spares.tcl with the top's spare cells alone. The design and the
+# bench are the copies that make eco-sources patches (eco/*.patch); files.synth is the patched RTL synthesized.
+include = ["signoff/rcw_top.limits.toml", "signoff/rcw_top.common.toml"]
+design = "designs/rcw_top_eco.json"
+
+[files]
+synth = "build/eco/rcw_top/1_synth/rcw_top.v"
+def = "build/rcw_top_eco/final.def"
+gds = "build/rcw_top_eco/final.gds"
+
+[decks]
+density = true
+extra_rules = false
+
+# only the spares' pins and the nets that reach them change; the base layers, every placed cell and the clock
+# tree stay as release 1.4 built them
+[frozen]
+start = "build/rcw_top/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_*_sdfrbpq_1"]
+reason = "the spare flip-flop that holds FRAMING.lost joins a leaf of the ungated clk_core tree, so that tree gains one sink"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

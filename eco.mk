@@ -16,3 +16,34 @@ $(ECO_SRC)/applied: $(RTL_FILES) $(wildcard model/*.sv) $(wildcard tb/*.sv) $(EC
 # the patched RTL synthesized as the base top was, the reference of the change's equivalence check
 eco-synth: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory TOP=$(ECO)/rcw_top TOP_RTL=$(ECO_SRC)/rtl $(ECO)/rcw_top/1_synth/rcw_top.v
+
+# the change on release 1.4's routed top: spares connected (patched DEF), the change's nets routed alone in a
+# scratch session, their routes spliced into the patched DEF, then the database, the GDS and its fill
+TOP_ECO := $(BUILD)/rcw_top_eco
+ECO_STEP = FLOW_LEVEL=rcw_top FLOW_BUILD=$(TOP_ECO) FLOW_PART_BUILD=$(PART) FLOW_BASE=$(TOP)
+
+.PHONY: eco-top
+eco-top: $(TOP_ECO)/final.gds
+
+$(TOP_ECO)/spares.sum: $(TOP)/final.def $(PART)/rcw_part.lef flow/rcw_top/eco_spares.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP_ECO)/9_eco_patched.def: $(TOP_ECO)/spares.sum
+	$(call layout,flow/rcw_top/eco_spares.tcl,$(TOP_ECO)/logs/9_eco_spares.log,$(ECO_STEP))
+
+$(TOP_ECO)/route.sum: $(TOP_ECO)/9_eco_patched.def flow/rcw_top/eco_route.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP_ECO)/9_eco_scratch.def: $(TOP_ECO)/route.sum
+	$(call layout,flow/rcw_top/eco_route.tcl,$(TOP_ECO)/logs/9_eco_route.log,$(ECO_STEP))
+
+$(TOP_ECO)/9_eco_routed.def: $(TOP_ECO)/9_eco_scratch.def $(TOP_ECO)/9_eco_patched.def flow/eco_splice.py
+	python3 flow/eco_splice.py --patched $(TOP_ECO)/9_eco_patched.def --routed $(TOP_ECO)/9_eco_scratch.def \
+	  --nets $(TOP_ECO)/eco_nets.txt $(TOP_ECO)/eco_freed.txt --output $@
+
+$(TOP_ECO)/finish.sum: $(TOP_ECO)/9_eco_routed.def $(PART_VIEWS) constraints/rcw_top.sdc flow/rcw_top/eco_finish.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
+	$(call checksum)
+$(TOP_ECO)/final.odb: $(TOP_ECO)/finish.sum
+	$(call layout,flow/rcw_top/eco_finish.tcl,$(TOP_ECO)/logs/9_finish.log,$(ECO_STEP))
+$(TOP_ECO)/merged.gds: $(TOP_ECO)/final.odb $(PART)/final.gds flow/merge_gds.py
+	$(call merge_gds,$(TOP_ECO)/final.def,$@,$(TOP_ECO)/logs/9_gds.log,$(KIT_LEFS) $(PART)/rcw_part.lef,$(KIT_GDS) $(PART)/final.gds)
+$(TOP_ECO)/final.gds: $(TOP_ECO)/merged.gds flow/fill.py flow/partition_straps.txt
+	$(call fill_gds,$<,$@,$(TOP_ECO)/logs/9_fill.log)

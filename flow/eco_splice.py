@@ -1,0 +1,76 @@
+"""Puts the routes of a metal-only change into the patched DEF.
+
+The patched DEF holds the change's connections with the changed nets unrouted, and the scratch DEF the same
+design after routing those nets alone. The result is the patched DEF with the routed nets' entries taken from
+the scratch DEF, so every other net keeps its wires exactly as written in the base.
+"""
+import argparse
+import sys
+
+
+def net_entries(lines):
+    """Start and end line of each entry in the NETS section, by net name."""
+    start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END NETS"))
+    entries = {}
+    i = start + 1
+    while i < end:
+        words = lines[i].split()
+        if not words or words[0] != "-":
+            sys.exit(f"splice: unexpected line {i + 1} in NETS: {lines[i].rstrip()}")
+        first = i
+        while not lines[i].rstrip().endswith(";"):
+            i += 1
+        entries[words[1]] = (first, i + 1)
+        i += 1
+    return entries
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--patched", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--nets", required=True, nargs="+", help="files whose first column names a routed net")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    names = []
+    for path in args.nets:
+        with open(path) as handle:
+            names += [line.split()[0] for line in handle if line.strip()]
+
+    with open(args.patched) as handle:
+        patched = handle.readlines()
+    with open(args.routed) as handle:
+        routed = handle.readlines()
+    patched_entries = net_entries(patched)
+    routed_entries = net_entries(routed)
+
+    replacements = {}
+    for name in names:
+        if name not in patched_entries or name not in routed_entries:
+            sys.exit(f"splice: net {name} is missing from a DEF")
+        first, last = routed_entries[name]
+        entry = routed[first:last]
+        pins = "".join(entry).split("+")[0].count("(")
+        if pins > 1 and not any("ROUTED" in line for line in entry):
+            sys.exit(f"splice: net {name} has {pins} pins and no route in {args.routed}")
+        replacements[patched_entries[name][0]] = (patched_entries[name][1], entry)
+
+    output = []
+    i = 0
+    while i < len(patched):
+        if i in replacements:
+            end, entry = replacements[i]
+            output += entry
+            i = end
+        else:
+            output.append(patched[i])
+            i += 1
+    with open(args.output, "w") as handle:
+        handle.writelines(output)
+    print(f"splice: {len(replacements)} nets routed into {args.output}")
+
+
+if __name__ == "__main__":
+    main()

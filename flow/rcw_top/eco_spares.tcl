@@ -213,6 +213,58 @@ rewire $lost_register SCE $scan_enable
 rewire $lost_register SCD [pin_net $framing_register Q]
 rewire $scan_next SCD $lost
 
+# the chain's new length, from its scan input port to its scan output port, through the buffers beside them
+proc chain_port {net} {
+  foreach bterm [$net getBTerms] { return [$bterm getName] }
+  return ""
+}
+
+proc first_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+}
+
+proc scan_before {net} {
+  while {[chain_port $net] eq ""} {
+    set inst [driver $net]
+    if {[$inst findITerm SCD] ne "NULL"} { return [list flop $inst] }
+    set net [first_input $inst]
+  }
+  return [list port [chain_port $net]]
+}
+
+proc scan_after {net {depth 0}} {
+  if {[chain_port $net] ne ""} { return [list port [chain_port $net]] }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+  }
+  if {$depth < 4} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+      set found [scan_after [driven_net $inst] [expr {$depth + 1}]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return {}
+}
+
+set length 1
+lassign [scan_before [pin_net $lost_register SCD]] kind step
+while {$kind eq "flop"} {
+  incr length
+  lassign [scan_before [pin_net $step SCD]] kind step
+}
+set first $step
+lassign [scan_after $lost] kind step
+while {$kind eq "flop"} {
+  incr length
+  lassign [scan_after [pin_net $step Q]] kind step
+}
+if {$kind ne "port"} { error "eco: the chain through FRAMING.lost does not reach a scan output" }
+puts "eco: the chain from $first to $step holds $length flip-flops with FRAMING.lost"
+
 # read data bit 3: FRAMING's select passes lost, every other address the old term
 set other_terms [pin_net $read_mux(3) C1]
 set read_gate(3) [spare mux2_2 [list $read_mux(3) [driver $other_terms] [driver $framing_select] $lost_register]]

@@ -47,3 +47,21 @@ $(TOP_ECO)/merged.gds: $(TOP_ECO)/final.odb $(PART)/final.gds flow/merge_gds.py
 	$(call merge_gds,$(TOP_ECO)/final.def,$@,$(TOP_ECO)/logs/9_gds.log,$(KIT_LEFS) $(PART)/rcw_part.lef,$(KIT_GDS) $(PART)/final.gds)
 $(TOP_ECO)/final.gds: $(TOP_ECO)/merged.gds flow/fill.py flow/partition_straps.txt
 	$(call fill_gds,$<,$@,$(TOP_ECO)/logs/9_fill.log)
+
+# mask layers that the change touches, from a comparison of the base and the changed GDS; every layer below
+# Metal1 must be unchanged, fill included
+KIT_LAYERS = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+.PHONY: eco-layers eco-layers-bad
+eco-layers: $(TOP_ECO)/layers.txt
+$(TOP_ECO)/layers.txt: $(TOP)/final.gds $(TOP_ECO)/final.gds scripts/gds_layers.py
+	klayout -zz -r scripts/gds_layers.py -rd base=$(TOP)/final.gds -rd changed=$(TOP_ECO)/final.gds \
+	  -rd lyp=$(KIT_LAYERS) -rd out=$@.next > /dev/null || { cat $@.next; exit 1; }
+	mv $@.next $@
+	tail -1 $@
+# an Activ shape added beside a moved Metal2 wire must fail
+eco-layers-bad:
+	rm -rf $(ECO)/layers_bad && mkdir -p $(ECO)/layers_bad
+	klayout -zz -r tests/cases/gds_layers_bad.py -rd out=$(ECO)/layers_bad
+	! klayout -zz -r scripts/gds_layers.py -rd base=$(ECO)/layers_bad/base.gds -rd changed=$(ECO)/layers_bad/changed.gds \
+	  -rd lyp=$(KIT_LAYERS) -rd out=$(ECO)/layers_bad/layers.txt > /dev/null
+	grep -F "Activ.drawing" $(ECO)/layers_bad/layers.txt

@@ -65,3 +65,46 @@ eco-layers-bad:
 	! klayout -zz -r scripts/gds_layers.py -rd base=$(ECO)/layers_bad/base.gds -rd changed=$(ECO)/layers_bad/changed.gds \
 	  -rd lyp=$(KIT_LAYERS) -rd out=$(ECO)/layers_bad/layers.txt > /dev/null
 	grep -F "Activ.drawing" $(ECO)/layers_bad/layers.txt
+
+# the kit's extra DRC rules on the changed top's GDS, as drc-extra on the base
+.PHONY: drc-extra-eco
+drc-extra-eco: eco-top eco-synth
+	signoff run signoff/rcw_top_eco_drc.toml --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rcw_top_eco_drc
+
+# sign-off of the changed top, whole and with the release bars, then the own checks on it; the partition's
+# whole run in $(BUILD)/signoff/rcw_part serves both tops
+ECO_SIGNOFF := $(BUILD)/signoff/eco
+.PHONY: eco-signoff eco-checks eco-fill-timing
+eco-signoff: eco-top eco-synth eco-sources
+	status=0; \
+	signoff run signoff/rcw_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/rcw_top || status=1; \
+	signoff run signoff/rcw_top_eco.toml -j $(SIGNOFF_JOBS) --release --out $(ECO_SIGNOFF)/release/rcw_top || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# each level's fill as one grounded net, the changed top's from its own GDS
+eco-fill-timing: $(FILL_DIR)/rcw_top_eco/rcw_top.result $(FILL_DIR)/rcw_part/rcw_part.result
+	cat $^
+$(FILL_DIR)/rcw_top_eco/boxes.txt: $(TOP_ECO)/final.gds scripts/fill_boxes.py
+	mkdir -p $(@D)
+	klayout -zz -r scripts/fill_boxes.py -rd gds=$< -rd out=$@
+$(FILL_DIR)/rcw_top_eco/rcw_top.result: $(FILL_DIR)/rcw_top_eco/boxes.txt $(TOP_ECO)/final.odb $(PART_VIEWS) scripts/fill_timing.tcl
+	$(call layout,scripts/fill_timing.tcl,$(FILL_DIR)/rcw_top_eco/fill_timing.log,$(ECO_STEP) FILL_BOXES=$< FILL_OUT=$(@D))
+
+# flat timing with and without fill, scan shift through every chain, four-state, MBIST with both fault
+# polarities and the power check, on the changed top with the partition
+ECO_NETLISTS = $(TOP_ECO)/final.v $(PART)/final.v
+ECO_SIM = $(BUILD)/sim_eco
+eco-checks:
+	status=0; \
+	$(MAKE) flat-timing FLAT_DIR=$(BUILD)/flat_timing_eco FLAT_TOP_NETLIST=$(TOP_ECO)/final.v \
+	  FLAT_TOP_SPEF=$(TOP_ECO)/final.spef || status=1; \
+	{ $(MAKE) eco-fill-timing && $(MAKE) flat-timing FLAT_DIR=$(BUILD)/flat_timing_eco_fill FLAT_TOP_NETLIST=$(TOP_ECO)/final.v \
+	  FLAT_TOP_SPEF=$(FILL_DIR)/rcw_top_eco/rcw_top_fill.spef FLAT_PART_SPEF=$(FILL_DIR)/rcw_part/rcw_part_fill.spef; } || status=1; \
+	$(MAKE) sim-scan SIM_BUILD=$(ECO_SIM) SCAN_TOP_NETLIST="$(ECO_NETLISTS)" || status=1; \
+	$(MAKE) power-check POWER_TOP_RUNS=$(ECO_SIGNOFF) POWER_TOP_CONFIG=signoff/rcw_top_eco.toml \
+	  POWER_MAPS=$(BUILD)/power_check_eco || status=1; \
+	$(MAKE) sim-xcheck SIM_BUILD=$(ECO_SIM) SIM_NETLIST="$(ECO_NETLISTS)" || status=1; \
+	$(MAKE) sim-mbist SIM_BUILD=$(ECO_SIM) SIM_NETLIST="$(ECO_NETLISTS)" || status=1; \
+	$(MAKE) sim-mbist-fault SIM_BUILD=$(ECO_SIM) SIM_NETLIST="$(ECO_NETLISTS)" || status=1; \
+	exit $$status

@@ -37,3 +37,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The change's nets (doc/physical.rst, section Metal-only change): 7 new nets from the spares' outputs; 8 nets of
+# the base logic that gain or lose a pin (stray beat, quiet, FRAMING's clear, its select, write data bit 3, the
+# read data terms of bits 3 and 9, and the ID select); 9 tie nets (7 that lose spare inputs, the high tie that
+# gains two pins and the one that loses the flip-flop's reset); the clock leaf, the reset net, the scan enable
+# and the scan input that the new flip-flop joins: 28 in all. The router may also take up the wires that pass
+# over a spare's output pin, which were laid when that pin was unused: at most 2 for each of the 7 outputs.
+[[goal]]
+figure = "nets_rerouted"
+max = 42

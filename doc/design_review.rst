@@ -185,3 +185,150 @@ runs by their plusarg), not its result.
        Frame buffers).
      - ``+test=zones`` with the wide zone last, and
        ``in_cycles_per_beat`` of ``+test=workload``
+
+Metal-only change of revision 0x02
+----------------------------------
+
+The change request for ``FRAMING.lost`` and the layout revision in ``ID``
+was reviewed by reading it against the specification and the RTL alone.
+Findings ER-1 to ER-5 come from that review, and the text of the change
+(Interface, Input port, Register map and Revisions) holds their fixes.
+Findings EM-1 to EM-9 come from one round of review of the mapping of the
+RTL patch onto the top's spare cells, before the patch was made on the
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - ``lost`` was defined as a beat discarded while hunting after reset,
+       but the port hunts again after every framing error. A core reset,
+       then a beat with ``fft_sof`` and ``fft_eoc`` high, then one with
+       ``fft_sof`` low, would set ``lost`` where the RTL's ``quiet`` has
+       already ended.
+     - high
+     - ``lost`` is set only while the port is quiet: from a core reset
+       until it accepts any beat with ``fft_sof`` high. That sequence sets
+       ``eoc`` and then ``sof``, never ``lost``.
+     - ``+test=framing`` with that sequence, on the patched bench
+   * - ER-2
+     - The reset rows said that a core reset clears ``lost``. In
+       mid-traffic the source keeps sending, the port leaves reset before
+       the register port, and the first access reads ``lost`` set.
+     - medium
+     - The row on a core reset in mid-traffic says so, and that with the
+       source idle the first access reads 0.
+     - ``+test=reset_traffic`` and ``+test=reset_sweep``, on the patched
+       bench
+   * - ER-3
+     - The spare flip-flop could take its clock from any nearby leaf. A
+       leaf behind a clock gate would clock it only while that gate is
+       enabled, and the bit would never be set.
+     - high
+     - The clock pin goes to the ungated leaf that clocks ``framing[0]``,
+       which has room under the fanout limit of 8.
+     - The sign-off command's equiv check (clock and edge of every
+       register) on the changed top
+   * - ER-4
+     - The shared top configuration named ``design`` and ``[files]``.
+       Included files add up and none can override another, so a
+       configuration of the changed top could not name its own.
+     - medium
+     - Each top configuration names its own design and files, and the
+       shared file holds neither.
+     - ``signoff validate`` on every top configuration, and the sign-off
+       runs of both tops
+   * - ER-5
+     - The change described ``lost`` only in the RTL patch, so the
+       specification of the main tree would not describe the chip that is
+       released.
+     - medium
+     - The interface document describes both revisions, and integration
+       is told how to tell them apart.
+     - Interface, Revisions, and the integration notes
+   * - EM-1
+     - The input port's ``quiet`` register is held inverted, since the
+       kit's scan flip-flop has a reset and no set. A mapping that took its
+       output as ``quiet`` would set ``lost`` on stray beats after a frame
+       and never before one.
+     - high
+     - The mux that forms ``error_lost`` selects on the register's output
+       as not-quiet, and the stage stops unless ``error_sof`` is built from
+       that output as expected.
+     - The equiv and rtl checks of the changed top, and
+       ``+test=framing`` (a stray beat after a frame)
+   * - EM-2
+     - A spare's output was never routed, so wires of other nets could pass
+       over it and leave the router no access point.
+     - medium
+     - The routing stage also takes up the nets with a wire on Metal1 or
+       Metal2 within 0.5 µm of a used spare's output, and the bound on
+       ``nets_rerouted`` allows for them.
+     - The routing and goals checks of the changed top
+   * - EM-3
+     - An eighth sink on a clock leaf reaches the libraries' fanout limit,
+       and its load delays the other sinks of the leaf, which could then
+       lose hold.
+     - medium
+     - The stage stops on a leaf that already has 8 sinks. The hold of
+       every sink of the leaf is read after the change.
+     - The slack and electrical checks of the changed top, and flat timing
+   * - EM-4
+     - The new register must be cleared by the core reset, as ``framing``
+       is. A reset net of the register port's clock would clear it at a
+       configuration reset too.
+     - medium
+     - The reset pin goes to the nearest reset net of the register file's
+       own registers that has room under the fanout limit.
+     - The equiv check (reset of every register) and the four-state
+       simulation of the changed top
+   * - EM-5
+     - The ID's select net could have loads besides bit 8, which the
+       change would then alter.
+     - low
+     - Only the select input of bit 8's own term is tied high, so no
+       other load of the select net changes, and the net also drives the
+       new mux of bit 9.
+     - The equiv and rtl checks, and the ``ID`` read of the patched bench
+       on the changed netlist
+   * - EM-6
+     - Read data bit 3 passes ``lost`` through a mux on FRAMING's select
+       in place of the old term. That holds only if every other term of
+       bit 3 is 0 at address 0x02.
+     - medium
+     - The mux keeps the old term at every other address; the proof of the
+       changed netlist against the patched RTL decides the rest.
+     - The equiv and rtl checks of the changed top
+   * - EM-7
+     - A register stitched into a chain of another clock, or between a
+       chain's end and its port buffer, would break shift or need a lockup
+       latch.
+     - medium
+     - The register goes between ``framing[0]`` and ``framing[1]``, which
+       share its clock leaf, in chain 75, which grows by one.
+     - Scan shift simulation of the changed top, which traces the chains
+       from the netlist
+   * - EM-8
+     - ``error_lost`` runs from the input port to the register file. A
+       net longer than the spares' reach would be slow and, on a gate
+       input with no diode, could break the antenna rules.
+     - medium
+     - The spare that forms it lies next to the ``quiet`` register, and the
+       stage stops where a pin of the change lies further than 300 µm from
+       the nearest pin of its net.
+     - The antenna check of the changed top and the strict antenna deck
+       on its GDS
+   * - EM-9
+     - Routing the change could alter a layer below Metal1 or the
+       TopMetal layers, which the change must leave as they are.
+     - high
+     - The change's nets are routed on Metal2 to Metal5 only, and no cell
+       is added, removed, moved or resized.
+     - The frozen check (base layers, TopMetal layers) and the layer
+       comparison of the two GDS files (``make eco-layers``)

@@ -251,13 +251,25 @@ host can tell that the range FFT sent data before the block was ready.
 
 A ``FRAMING`` bit is set at a ``clk_core`` rising edge and reads set from
 the cycle after it. ``lost`` is set at the edge that accepts the beat
-(``fft_valid`` and ``fft_ready`` high), ``sof`` and ``eoc`` one edge later.
-A register write takes effect at the fourth ``clk_core`` rising edge after
-the ``clk_cfg`` rising edge at which the block first samples ``cfg_req``
-high (two synchronizer stages, the access and the write). A ``FRAMING`` bit
-that is set at the edge at which a write of 1 clears it stays set: for
-``lost``, a beat accepted at that edge wins over the clear, and a beat
-accepted one edge earlier is cleared.
+(``fft_valid`` and ``fft_ready`` high), ``sof`` and ``eoc`` one edge later,
+and ``bin`` one edge after the edge that accepts its request.
+A beat with ``fft_sof`` low that is discarded while the port hunts or is
+quiet never sets ``eoc``, whatever its ``fft_eoc``.
+
+An access started on an idle register port (``cfg_ack`` low for at least 4
+``clk_cfg`` cycles, both resets high) is carried out at the fourth
+``clk_core`` rising edge after the ``clk_cfg`` rising edge at which the
+block first samples ``cfg_req`` high (two synchronizer stages, the access,
+and the write or the read). A write changes the register at that edge, and
+a read returns the value that the register held just before it. A
+``clk_core`` edge at the same instant as that ``clk_cfg`` edge may count
+either way, so a bench must not rely on one. An access started earlier
+waits for the previous handshake to clear, and its edge is later. A bit
+that is set at the edge at which a write of 1 clears it stays set: a beat
+with ``fft_sof`` low accepted at that edge keeps ``lost`` set, and one
+accepted one edge earlier is cleared; for ``sof`` and ``eoc`` the beat that
+wins is the one accepted one edge before, and for ``bin`` the request
+accepted one edge before.
 
 Port timing
 ~~~~~~~~~~~
@@ -658,8 +670,8 @@ Where requests meet
        beat of the interrupted frame after the reset, and since the
        register port leaves reset later than the input port, the first
        access after the reset can already read it set. With the source idle
-       the reset clears it, and an access in the first cycle after the
-       reset reads 0
+       the reset clears it, and an access whose ``cfg_req`` rises in the
+       first ``clk_cfg`` cycle after the reset is released reads 0
 
 Resets
 ------

@@ -22,6 +22,18 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_*_sdfrbpq_1"]
 reason = "the spare flip-flop that holds FRAMING.lost joins a leaf of the ungated clk_core tree, so that tree gains one sink"
 
+# deliberate test bugs in the change's RTL patch, which the patched bench must catch, since the mutants are
+# drawn over the whole RTL and seldom fall on the change's lines
+[[fault]]
+patch = "tests/faults/lost_clear_wins.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lost_after_frame.patch"
+build = "make eco-sources"
+fails = "bench"
+
 [[goal]]
 figure = "cells_added"
 max = 0

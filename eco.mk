@@ -108,3 +108,8 @@ eco-checks:
 	$(MAKE) sim-mbist SIM_BUILD=$(ECO_SIM) SIM_NETLIST="$(ECO_NETLISTS)" || status=1; \
 	$(MAKE) sim-mbist-fault SIM_BUILD=$(ECO_SIM) SIM_NETLIST="$(ECO_NETLISTS)" || status=1; \
 	exit $$status
+
+# CI: the patched bench on the patched RTL, so that a change of the frozen sources that breaks a patch fails
+.PHONY: eco-ci
+eco-ci: eco-sources
+	signoff run signoff/rcw_top_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/signoff_eco_bench

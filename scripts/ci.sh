@@ -38,6 +38,8 @@ step early make early-part early-top-synth
 step floorplan make check-floorplan-part check-floorplan-taps
 step floorplan-bad make check-floorplan-bad
 step power-bad make power-check-bad
+step eco-bench make eco-ci
+step eco-layers-bad make eco-layers-bad
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

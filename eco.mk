@@ -113,3 +113,9 @@ eco-checks:
 .PHONY: eco-ci
 eco-ci: eco-sources
 	signoff run signoff/rcw_top_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/signoff_eco_bench
+
+# timing of the change: paths through each changed net, and the hold of the clock leaf's sinks
+.PHONY: eco-report
+eco-report: $(TOP_ECO)/final.odb scripts/eco_report.tcl
+	$(call layout,scripts/eco_report.tcl,$(ECO)/report.log,$(ECO_STEP))
+	grep -h "eco report: worst" $(ECO)/report.log

@@ -4,11 +4,12 @@ Integration
 The range-cube writer is delivered in IHP SG13G2 as the top ``rcw_top``,
 which holds four placements of the partition ``rcw_part``. Both levels are
 handed over. Runs named below (R3, H3 and so on) are those of the table
-of runs; R11 is the release run of release 1.3
-(``7e790b177cde853d3550ecaeec2e65fa6d6d050b``): ``make signoff``, ``make
-handoff`` and ``make drc-extra`` (D6) in a clean clone, with the strict
-antenna deck on the top's GDS (A9). R9 and R10 ran earlier candidates, R10
-on the same layouts. R3 and H3 were those of release 1.2. R2 and H2 were the runs of release 1.1, R1 and H1 those of release
+of runs; R12 is the release run of release 1.4
+(``e25509a1ad0f49f852f54a8fe9b06b0896b5418c``): ``make signoff``, ``make
+handoff`` and ``make drc-extra`` (D7) in a clean clone, with the strict
+antenna deck on the top's GDS (A10). R11 was that of release 1.3 (D6 and
+A9), R9 and R10 ran its earlier candidates. R3 and H3 were those of
+release 1.2. R2 and H2 were the runs of release 1.1, R1 and H1 those of release
 1.0.
 
 Hand-off views
@@ -53,7 +54,8 @@ models must agree with its netlist within 0.050 ns, the hold uncertainty
 
 On release 1.2's layout (H3) every port agrees within 0.010 ns, the largest
 difference being ``dop_data[140]`` in slow setup; on release 1.3's (R10
-and R11), within 0.037 ns, on ``dop_req_bin[6]`` in slow setup. Release 1.0 failed this
+and R11), within 0.037 ns, and on release 1.4's (R12) within 0.047 ns,
+both on ``dop_req_bin[6]`` in slow setup. Release 1.0 failed this
 check by 0.078 ns on 11 inputs whose first cell lay about 1.1 mm inside the
 die; the top's flow now places the lone buffer of such an input at its port
 (Physical design document, section Input ports' first cells). In R3's
@@ -456,17 +458,59 @@ The sign-off extraction, and so the SPEF and Liberty views of the
 hand-off, leave the fill and the bands out; their effect on the worst
 paths is in the Physical design document, section Timing with fill.
 
+Layout revisions
+----------------
+
+``ID`` bits [15:8] give the layout revision, so the chip's software tells
+the revisions apart by reading ``ID`` (0x5243_0140 for revision 0x01,
+0x5243_0240 for revision 0x02, with ``NUM_BINS`` = 64). Revision 0x02 adds
+``FRAMING.lost`` (bit 3), which a beat with ``fft_sof`` low sets when the
+input port accepts it while it is quiet after a core reset (Interface,
+Input port and Revisions). Both revisions have the same ports, pins,
+outline, placement and partitions, and the same timing views of the
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Built by
+     - State
+   * - 0x01
+     - ``make top`` (release 1.4)
+     - signed off
+   * - 0x02
+     - ``make eco-top``, on release 1.4's routed top
+     - checked in the trial T64 on the main build, not yet in a release
+
+Revision 0x02 changes only the masks of Metal1 to Metal5 and Via1 to
+Via4, with the metal fill of Metal2 to Metal4 drawn anew where its wires
+pass (``make eco-layers``); every layer up to and including Cont, the
+Activ and GatPoly fill, and TopMetal1, TopMetal2 and their vias are
+unchanged. It uses 7 of the top's 376 spare cells, all in the spine next
+to the register file and the input port: the flip-flop, the NAND, the
+and-or-invert gate and the inverter of group 24, and the muxes of groups
+22, 23 and 24. 369 spares are left, among them 46 flip-flops and 44
+muxes. The partitions' spares are all unused. Scan chain 75 (bit 75 of the
+scan ports) holds 282 flip-flops in revision 0x02 against 281 in revision
+0x01.
+
 Open items at release
 ---------------------
 
-Release 1.3 is signed off in R11 (runs/release_r11.txt): both levels
+Release 1.4 is signed off in R12 (runs/release_r12.txt): both levels
 passed, whole and ``--release``, with the density rules; every own check
 passed; ``make handoff`` passed; and in the same clone the kit's extra
-DRC rules with the density rules on the filled top (D6) and the strict
-antenna deck on its GDS (A9) found no marker.
-``signoff/pending`` lists the goals that the release misses (placed cells
-of a partition and of all levels, the top's shift hold cells, the
-partition's power), each with its figure, cause and attempts. What the chip team should know
+DRC rules with the density rules on the filled top (D7) and the strict
+antenna deck on its GDS (A10) found no marker. Against release 1.3 only
+the top's cells changed: 938 hold cells in place of 1,873, 227 of them on
+the scan shift paths in place of 1,009, 4,241 repair buffers in place of
+4,224, 1,550 buffers of the scan enable in place of 1,543 and 1,070
+antenna diodes in place of 1,075, so 27,748 placed cells without spares
+in place of 28,664 (runs/closure.rst, section Release 1.4 against release
+1.3). ``signoff/pending`` lists the goals that the release misses (placed
+cells of a partition and of all levels, the partition's power), each with
+its figure, cause and attempts. What the chip team should know
 besides:
 
 * Over a partition the top routes on TopMetal1 between the partition's
@@ -478,7 +522,7 @@ besides:
   corners' RC differed by up to 0.117 ns in clock-to-output and 0.054 ns in
   setup over their tables on release 1.1 (V1). Flat timing, which reads the
   partitions' netlists and their SPEF scaled to each corner, covers the
-  hierarchy at +0.493 ns (+0.360 ns with fill) setup and +0.071 ns (+0.071 ns with fill) hold (R11). It scales only the
+  hierarchy at +0.511 ns (+0.377 ns with fill) setup and +0.069 ns (+0.070 ns with fill) hold (R12). It scales only the
   capacitance of the nominal extraction, by 1.12 and 0.88. It reads the
   libraries that the sign-off command reads (cell library revision 0.1.3);
   the kit's later revision 0.1.4 gives the cross-check F3.
@@ -502,8 +546,8 @@ besides:
   of the shift mode.
 * Mutants that no legal stimulus reaches survive, with the argument for
   each, in the Testbench document, section Known survivors.
-* The placed cell counts (21,511 a partition and 29,228 at the top by the
-  sign-off command's count in R11, 21,163 and 28,664 without the spare
-  cells and their ties, 113,316 over all levels without them) are well above the
+* The placed cell counts (21,511 a partition and 28,312 at the top by the
+  sign-off command's count in R12, 21,163 and 27,748 without the spare
+  cells and their ties, 112,400 over all levels without them) are well above the
   estimates, which the synthesized counts meet (81,509 against 82,000); the
   classes are in the Physical design document, section Cells by class.

@@ -1066,7 +1066,7 @@ The partition's pitch is the reach itself. The top's registers lie in the
 300 µm spine, so its pitch of 140 µm is set by the count of about 1% of
 its placed cells rather than by the reach.
 
-.. list-table:: Spare cells as built (T61 and T62, the layouts of R9 to R11, which place the same cells)
+.. list-table:: Spare cells as built (T61 to T63, the layouts of R9 to R12, which place the same cells)
    :header-rows: 1
 
    * - Level
@@ -1246,9 +1246,9 @@ partition are extracted with the top, which sees the partition's
 abstract, so their coupling to the partition's own wires is in neither
 level's figures.
 
-``make fill-timing`` in the release run R11, on release 1.3's layouts
-(T62's; the same figures came on T61's in the main build), in the flow's
-own extraction, worst slack in ns without and with the fill:
+``make fill-timing`` in the release run R12, on release 1.4's layouts
+(the partition's is release 1.3's), in the flow's own extraction, worst
+slack in ns without and with the fill:
 
 .. list-table::
    :header-rows: 1
@@ -1266,38 +1266,188 @@ own extraction, worst slack in ns without and with the fill:
      - +0.120
      - +0.005
    * - top, slow, setup
-     - +0.607
-     - +0.518
-     - -0.089
+     - +0.594
+     - +0.548
+     - -0.046
    * - top, fast, hold
-     - +0.066
-     - +0.065
-     - -0.001
+     - +0.064
+     - +0.064
+     - +0.000
 
 The flat timing on the same layouts (``make flat-timing`` and ``make
-flat-timing-fill`` in R11) met setup at +0.493 ns without fill
-and +0.360 ns with it at the slow corner, hold at +0.071 ns with and
-without it at the fast corner, insertion 4.817 ns and 4.911 ns, and skew
-across the hierarchy 0.345 ns and 0.325 ns, all within the margins of
-+0.30 ns, +0.05 ns, 5.1 ns and 0.8 ns. The sign-off figures of both
-levels are R11's (runs/release_r11.txt), equal to R9's on T61's layouts.
+flat-timing-fill`` in R12) met setup at +0.511 ns without fill and
++0.377 ns with it at the slow corner, hold at +0.069 ns and +0.070 ns at
+the fast corner, insertion 4.832 ns and 4.934 ns, and skew across the
+hierarchy 0.357 ns and 0.335 ns, all within the margins of +0.30 ns,
++0.05 ns, 5.1 ns and 0.8 ns. The sign-off figures of both levels are
+R12's (runs/release_r12.txt). In release 1.3 (R11) the fill took the top's
+setup from +0.607 ns to +0.518 ns, and the flat timing read +0.493 ns and
++0.360 ns.
 
 Fill in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fill is drawn in the GDS alone, so the database of a later change
 holds none, and its router sees only the design's own wires. A change to
-the metal layers is made on the routed database (the ECO stage's flow:
-incremental global routing, the spares connected, the touched nets'
-wires destroyed and routed again), and the GDS is streamed again from it.
-``flow/fill.py`` then clears every fill layer of the new GDS and draws it
-anew. Each tile's fill depends only on the shapes within the tile and a
-few micrometres around it, so the fill comes out the same except in the
-tiles that the changed wires cross, and it keeps its space to the new
-wires there. Activ and GatPoly fill depend on the cells alone, which a
-metal-only change does not move, so they come out the same. An exclusive
-or of the fill layers of the two GDS files shows the tiles that changed,
-and the density rules are run again on the new GDS.
+the metal layers is made on the routed database (section Metal-only
+change), and the GDS is streamed again from it. ``flow/fill.py`` then
+clears every fill layer of the new GDS and draws it anew. Each tile's fill
+depends only on the shapes within the tile and a few micrometres around
+it, so the fill comes out the same except in the tiles that the changed
+wires cross, and it keeps its space to the new wires there. Activ and
+GatPoly fill depend on the cells alone, which a metal-only change does not
+move, so they come out the same. ``make eco-layers`` compares the two GDS
+files layer by layer, and the density rules are run again on the new GDS.
+
+Metal-only change
+-----------------
+
+A change of function after the base layers are fixed is made on the
+released top's routed database with the spare cells alone. Revision 0x02
+(``FRAMING.lost`` and the layout revision in ``ID``, Interface, Revisions)
+is the first. Its RTL, model and bench changes are patches in ``eco/``,
+which ``make eco-sources`` applies to a copy under ``build/eco/src``, so
+``rtl/``, ``model/`` and ``tb/`` stay as released and ``make`` still
+builds release 1.4's top unchanged. ``make eco-synth`` synthesizes the
+patched RTL as the reference of the equivalence proof, and ``make
+eco-top`` makes the change in the stages below, in ``build/rcw_top_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Result
+   * - spares
+     - ``flow/rcw_top/eco_spares.tcl``
+     - the patch's connections on the base DEF, the changed nets unrouted
+       (``9_eco_patched.def``), and lists of the changed nets and the
+       spares used
+   * - route
+     - ``flow/rcw_top/eco_route.tcl``
+     - the changed nets routed alone in a scratch session
+       (``9_eco_scratch.def``)
+   * - splice
+     - ``flow/eco_splice.py``
+     - the patched DEF with the routed nets' entries of the scratch DEF
+       (``9_eco_routed.def``)
+   * - finish
+     - ``flow/rcw_top/eco_finish.tcl``
+     - database, DEF, netlist and parasitics, with the reports of the
+       finish stage and the paths into the changed registers
+   * - GDS
+     - ``flow/merge_gds.py``, ``flow/fill.py``
+     - the changed top's GDS with its fill drawn anew
+
+Mapping
+~~~~~~~
+
+The spares stage finds every net from the registers that it serves, not
+from the netlist's generated names, and stops where the base netlist is
+not built as the mapping expects. It takes for each function the free
+spare (every input on a tie cell, the output open) that lies nearest to
+the farthest of the cells it joins. Places are lower-left corners in µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare
+     - Place
+     - Connections
+   * - ``error_lost`` = stray beat and quiet
+     - ``spare_22_mux2_2``
+     - 2051.0, 1538.5
+     - selects on the ``quiet`` register's output (which holds quiet
+       inverted), passes the stray beat term of ``error_sof`` when quiet,
+       and its tied-low input otherwise
+   * - keep = not (``FRAMING`` clear and write data bit 3)
+     - ``spare_24_nand2_2``
+     - 2142.2, 1670.8
+     - the clear of ``FRAMING`` bits 0 to 2, and ``hold_wdata[3]``
+   * - next state, inverted
+     - ``spare_24_a21oi_2``
+     - 2144.6, 1678.3
+     - ``lost`` and keep, or ``error_lost``
+   * - next state
+     - ``spare_24_inv_2``
+     - 2144.6, 1674.5
+     - to the register's D
+   * - ``FRAMING.lost``
+     - ``spare_24_sdfrbpq_1``
+     - 2155.2, 1674.5
+     - clock, reset and scan below
+   * - read data bit 3
+     - ``spare_24_mux2_2``
+     - 2160.0, 1685.9
+     - ``lost`` at ``FRAMING``'s select, the old term of bit 3 otherwise
+   * - read data bit 9
+     - ``spare_23_mux2_2``
+     - 2043.8, 1784.2
+     - high at ``ID``'s select, the old term of bit 9 otherwise; bit 8's
+       term has its ``ID`` input tied high (``tie_spare_23_high``)
+
+The register's clock pin joins ``clknet_leaf_62_clk_core``, the ungated
+leaf of ``framing[0]``, which then drives 8 sinks, the fanout limit. Its
+reset pin joins the nearest reset net of the register file with room
+(``net41984``), and it sits in scan chain 75 between ``framing[0]`` and
+``framing[1]``, on the same leaf, so no lockup latch is needed. The stage
+walks the chain from port to port and prints its length, 282 flip-flops
+against 281 before. The scan shift simulation traces the chains from the
+changed netlist.
+
+No pin of the change lies further than 300 µm from the nearest other pin
+of its net, so no spare buffer repeats a net. The longest new net is
+``error_lost``, 233 µm from the input port's ``quiet`` register to the
+register file's group, whose wire delay is 0.003 ns at the slow corner
+(``make eco-report``). The path from ``fft_sof`` to the new register has
+1.456 ns of setup slack at the slow corner.
+
+Routing
+~~~~~~~
+
+The router takes up the wires of neighbours and clock trunks around the
+nets it routes, however those wires are marked. The route stage therefore
+reads the patched DEF in a scratch session, makes every other signal net a
+special net with its wires as special wires, which the router keeps, and
+routes the changed nets on Metal2 to Metal5 only, so that TopMetal1,
+TopMetal2 and their vias stay as they are. A spare's output was never
+routed, so another net's wire may pass over it and leave the router no
+access point (seen on the first trial, on ``spare_24_inv_2``). Nets with a
+wire on Metal1 or Metal2 within 0.5 µm of a used spare's output are
+therefore routed again too. Only the routed nets' entries are taken from
+the scratch DEF, so every other net keeps the base's wires exactly.
+
+The changed nets are 28: 7 new nets from the spares' outputs, 8 nets of
+the base logic that gain or lose a pin, 9 tie nets (7 that lose spare
+inputs, one high tie that gains two pins and one that loses the
+flip-flop's reset), and the clock leaf, the reset net, the scan enable and
+the scan input that the register joins. With up to two nets beside each of
+the 7 outputs, the bound on ``nets_rerouted`` is 42. In T64 the stage freed
+5 nets beside the outputs, 33 in all.
+
+Checks of a change
+~~~~~~~~~~~~~~~~~~
+
+The change has its own sign-off configuration, ``signoff/rcw_top_eco.toml``,
+with the top's locked limits, the patched design and bench, the patched
+RTL's synthesis as ``files.synth``, goals of no cell added, removed, moved
+or resized and the bound on ``nets_rerouted``, and a ``[frozen]`` table
+against the base's routed DEF that keeps the ports, the placement, the
+base layers, the pins and their order, the outline and the clock tree
+(except the one spare flip-flop that it gains), with the TopMetal layers
+and their vias. ``make eco-signoff`` runs it whole and with the release
+bars, then the own checks on the changed top (``make eco-checks``), and
+``make drc-extra-eco`` the kit's extra rules. ``make eco-layers`` lists the
+mask layers that differ between the base's and the changed GDS and fails
+where a layer below Metal1, its fill or a placed cell differs (``make
+eco-layers-bad``). In T64 Metal1 to Metal5, Via1 to Via4 and the Metal2 to
+Metal4 fill differ, and no other layer.
+
+A later change follows the same steps: patches in ``eco/`` with a review
+of the mapping, a spares script that finds its nets by query, the route,
+splice and finish stages as they are, a configuration of its own whose
+``[frozen]`` start is the released change's DEF, and the checks above.
 
 As built
 --------

@@ -1103,3 +1103,33 @@ runs are in the files named in the last column.
      - 0
      - SIGNOFF PASS partition (30 checks) and top (31), whole; top 83.52 mW, drop 0.201%; top placed cells without spares 27,748 (28,664), hold cells 938 (1,873), 227 on shift paths (1,009); tree stage 626 hold cells (1,535); flat +0.511 / +0.069 ns, with fill +0.377 / +0.070, insertion 4.832, skew 0.357; scan shift (16 and 96 chains), four-state and MBIST PASS; not a release
      - closure.rst
+   * - R12
+     - both
+     - release run in a clean clone of e25509a1ad0f49f852f54a8fe9b06b0896b5418c (release 1.4: T63's top; make top, make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4, make handoff, then make drc-extra alone); the top's DEF, database and netlist byte for byte the main build's (T63), the GDS files apart from their header time stamps
+     - +0.837, +0.533
+     - 0
+     - +0.086, +0.060
+     - 
+     - 0
+     - SIGNOFF PASS at both levels, whole (partition 29 checks, top 30) and --release (30 and 31), with density, the partition's runs with the extra rules; 16.037 mW and 83.52 mW, drop 0.040% and 0.201%; own checks all PASS: flat timing (+0.511 / +0.069 ns, with fill +0.377 / +0.070), scan shift (16 and 96 chains), four-state, MBIST with both fault polarities, power check (0.301% across the levels at 1.25 times, metal at most 14.5% of its current limit); make handoff PASS, Liberty within 0.047 ns; the record rewrote the top's rows of runs/signoff.csv
+     - release_r12.txt
+   * - A10
+     - top
+     - scripts/antenna_strict.sh on R12's top GDS in its clone (ANTENNA_THREADS=4), beside R12's partition run
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - ANTENNA PASS: 29 rules, 0 markers, 1,279 s
+     - release_r12.txt
+   * - T64
+     - top
+     - revision 0x02, the metal-only change, on the main build (release 1.4's layout): make eco-sources eco-synth eco-top, then make eco-signoff without --record; its --release run was stopped beside R12's top runs
+     - +0.535
+     - 0
+     - +0.060
+     - 
+     - 0 in the routing check; drc not finished
+     - signoff/rcw_top_eco.toml: 29 checks PASS (frozen, equiv, rtl, slack, bench, gatesim, mutants 29/30 and 17/20, faults, goals: 0 cells added, removed, moved or resized, 33 nets rerouted); FAIL drc (out of memory beside R12), lvs and levels (the main build's partition run judged an older GDS), record (no row); flat timing +0.511 / +0.069 ns, with fill +0.377 / +0.070, insertion 4.832, skew 0.357; leaf sinks' hold +0.147 ns; scan (chain 75 of 282), four-state and MBIST PASS; only Metal1 to Metal5, Via1 to Via4 and metal fill differ from the base's GDS; not a release
+     - closure.rst

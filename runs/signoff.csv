@@ -19,16 +19,16 @@ rcw_top,bench_ct_latency_cycles,12
 rcw_top,bench_cycles,11352
 rcw_top,bench_in_cycles_per_beat,2
 rcw_top,bench_out_cycles_per_bin_chirp,2
-rcw_top,cell_area_um2,758437
+rcw_top,cell_area_um2,754787
 rcw_top,core_area_um2,1.3247e+07
 rcw_top,die_area_um2,1.43613e+07
 rcw_top,excepted_endpoints,3762
 rcw_top,exceptions,15
-rcw_top,hold_slack_ns,0.058956
+rcw_top,hold_slack_ns,0.060291
 rcw_top,max_delays_ns,9.708
 rcw_top,period_ns,9.708
-rcw_top,power_mw,83.5302
-rcw_top,setup_slack_ns,0.534074
+rcw_top,power_mw,83.5151
+rcw_top,setup_slack_ns,0.533062
 rcw_top,synth_cells,17573
 rcw_top,timed_endpoints,59047
-rcw_top,wire_length_um,3.76966e+06
+rcw_top,wire_length_um,3.75358e+06

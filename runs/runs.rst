@@ -1123,6 +1123,16 @@ runs are in the files named in the last column.
      - 0
      - ANTENNA PASS: 29 rules, 0 markers, 1,279 s
      - release_r12.txt
+   * - D7
+     - top
+     - make drc-extra (signoff run signoff/rcw_top_drc.toml --only drc -j 4, the extra rules and density) in R12's clone after its whole runs and make handoff, alone on the machine
+     - 
+     - 
+     - 
+     - 
+     - 0 (the partitions black boxes, passed in their own run)
+     - drc PASS, 862 rules with density, 2,428 s
+     - release_r12.txt
    * - T64
      - top
      - revision 0x02, the metal-only change, on the main build (release 1.4's layout): make eco-sources eco-synth eco-top, then make eco-signoff without --record; its --release run was stopped beside R12's top runs

@@ -236,7 +236,10 @@ if top.name == partition:
     report.append(("TopMetal2 bands", 134, bands.count(), bands.area() * dbu * dbu, 0))
     print(f"fill: TopMetal2 bands, {bands.count()} shapes, {100 * share:.1f}% of the outline")
 
-layout.write(globals()["out"])
+# no time stamps in the headers, so that a rebuild writes the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(globals()["out"], options)
 for name, number, count, area, datatype in report:
     print(f"fill: {name} {number}/{datatype} {count} shapes {area:.0f} um2")
 memory = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024

@@ -37,5 +37,8 @@ if empty:
     print(f"gds: {len(empty)} placed cells have no layout: {' '.join(empty[:20])}")
     sys.exit(1)
 
-layout.write(globals()["out"])
+# no time stamps in the headers, so that a rebuild writes the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(globals()["out"], options)
 print(f"gds: {globals()['out']}, top cell {top.name}, {len(placed)} cell kinds")

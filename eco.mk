@@ -25,6 +25,9 @@ ECO_STEP = FLOW_LEVEL=rcw_top FLOW_BUILD=$(TOP_ECO) FLOW_PART_BUILD=$(PART) FLOW
 .PHONY: eco-top
 eco-top: $(TOP_ECO)/final.gds
 
+# the base's DEF comes with its database
+$(TOP)/final.def: $(TOP)/final.odb ;
+
 $(TOP_ECO)/spares.sum: $(TOP)/final.def $(PART)/rcw_part.lef flow/rcw_top/eco_spares.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)
 $(TOP_ECO)/9_eco_patched.def: $(TOP_ECO)/spares.sum
@@ -119,3 +122,15 @@ eco-ci: eco-sources
 eco-report: $(TOP_ECO)/final.odb scripts/eco_report.tcl
 	$(call layout,scripts/eco_report.tcl,$(ECO)/report.log,$(ECO_STEP))
 	grep -h "eco report: worst" $(ECO)/report.log
+
+# the stricter antenna deck on the changed top's GDS, as antenna-strict on the base
+.PHONY: antenna-strict-eco
+antenna-strict-eco: eco-top
+	scripts/antenna_strict.sh $(TOP_ECO)/final.gds rcw_top $(ANTENNA_DIR)_eco
+
+# the wires and vias that the change adds, in the window of the spine that holds them (doc/images/rcw_top_eco.png)
+.PHONY: eco-picture
+eco-picture: $(TOP)/final.gds $(TOP_ECO)/final.gds scripts/eco_picture.py
+	mkdir -p $(BUILD)/pictures
+	klayout -zz -r scripts/eco_picture.py -rd base=$(TOP)/final.gds -rd changed=$(TOP_ECO)/final.gds -rd lyp=$(KIT)/sg13g2.lyp \
+	  -rd png=$(BUILD)/pictures/rcw_top_eco.png -rd box=1400,1480,2300,1840 -rd width=900 -rd height=360

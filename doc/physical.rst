@@ -1403,6 +1403,16 @@ register file's group, whose wire delay is 0.003 ns at the slow corner
 (``make eco-report``). The path from ``fft_sof`` to the new register has
 1.456 ns of setup slack at the slow corner.
 
+.. image:: images/rcw_top_eco.png
+   :width: 900
+   :alt: the wires and vias that revision 0x02 adds, in the spine between x 1400 and 2300 um
+
+The picture (``make eco-picture``, ``scripts/eco_picture.py``) shows the
+wires and vias that the change adds between x 1400 and 2300 µm and y 1480
+and 1840 µm, on the main build (T64): the stray beat's net routed again
+from the input port's gate in the west, and the new nets about the
+register file in the east. The partitions lie above and below.
+
 Routing
 ~~~~~~~
 

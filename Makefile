@@ -217,10 +217,12 @@ $(TOP)/final.gds: $(TOP)/merged.gds flow/fill.py flow/partition_straps.txt
 SIGNOFF_FLAGS ?=
 FINAL_NETLISTS = $(TOP)/final.v $(PART)/final.v
 
-# whole runs of both levels, then the release bars of both (a release run can't also --record, so it has its own
-# folder; the top's release finds the partition's whole run in build/signoff/rcw_part), then the own checks.
-# The partition's release runs beside the top's whole run.
-signoff: part top
+# whole runs of the partition, the base top and the changed top (revision 0x02, eco.mk), each followed by its
+# release bars (a release run can't also --record, so it has its own folder; a top's release finds the
+# partition's whole run in build/signoff/rcw_part), then the own checks on the changed top, which is the one
+# handed over. The partition's release runs beside the base top's whole run; the tops' runs go one at a time,
+# since each top's DRC takes over 20 GB and two at once ran out of memory (T64).
+signoff: part top eco-top eco-synth eco-sources
 	status=0; \
 	signoff run signoff/rcw_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcw_part || status=1; \
 	signoff run signoff/rcw_part.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release/rcw_part \
@@ -228,10 +230,13 @@ signoff: part top
 	signoff run signoff/rcw_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcw_top || status=1; \
 	wait $$part_release || status=1; tail -3 $(BUILD)/signoff/release_rcw_part.log; \
 	signoff run signoff/rcw_top.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release/rcw_top || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
+	signoff run signoff/rcw_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/rcw_top || status=1; \
+	signoff run signoff/rcw_top_eco.toml -j $(SIGNOFF_JOBS) --release --out $(ECO_SIGNOFF)/release/rcw_top || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
-# the project's own checks of what the command does not judge, on the final netlists and layouts
+# the project's own checks of what the command does not judge, on the base top's final netlists and layouts
+# (make eco-checks runs them on the changed top)
 signoff-scripts:
 	status=0; \
 	$(MAKE) flat-timing || status=1; \

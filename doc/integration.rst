@@ -483,6 +483,12 @@ partition.
      - ``make eco-top``, on release 1.4's routed top
      - checked in the trial T64 on the main build, not yet in a release
 
+On the main line ``make handoff`` writes the views of revision 0x02 (the
+changed top with the partition), with its Liberty check: in T65 on the main
+build they passed, within 0.047 ns, as release 1.4's did in R12. Release
+1.4's views come with ``HANDOFF_TOP=build/rcw_top
+HANDOFF_TOP_SIGNOFF=build/signoff/rcw_top``.
+
 Revision 0x02 changes only the masks of Metal1 to Metal5 and Via1 to
 Via4, with the metal fill of Metal2 to Metal4 drawn anew where its wires
 pass (``make eco-layers``); every layer up to and including Cont, the

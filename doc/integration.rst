@@ -481,7 +481,8 @@ partition.
      - signed off
    * - 0x02
      - ``make eco-top``, on release 1.4's routed top
-     - checked in the trial T64 on the main build, not yet in a release
+     - checked in the trials T64 and T65 on the main build, not yet in a
+       release
 
 On the main line ``make handoff`` writes the views of revision 0x02 (the
 changed top with the partition), with its Liberty check: in T65 on the main

@@ -1143,3 +1143,13 @@ runs are in the files named in the last column.
      - 0 in the routing check; drc not finished
      - signoff/rcw_top_eco.toml: 29 checks PASS (frozen, equiv, rtl, slack, bench, gatesim, mutants 29/30 and 17/20, faults, goals: 0 cells added, removed, moved or resized, 33 nets rerouted); FAIL drc (out of memory beside R12), lvs and levels (the main build's partition run judged an older GDS), record (no row); flat timing +0.511 / +0.069 ns, with fill +0.377 / +0.070, insertion 4.832, skew 0.357; leaf sinks' hold +0.147 ns; scan (chain 75 of 282), four-state and MBIST PASS; only Metal1 to Metal5, Via1 to Via4 and metal fill differ from the base's GDS; not a release
      - closure.rst
+   * - T65
+     - top
+     - revision 0x02 again on the main build after the GDS writers lost their time stamps (every GDS rebuilt, the same DEFs); the partition's whole run, then the changed top's whole run in an out folder of its own, with make handoff, the strict antenna deck and make drc-extra-eco beside it; the power check
+     - +0.535
+     - 0
+     - +0.060
+     - 
+     - 0
+     - partition SIGNOFF PASS (30 checks); changed top 32 checks PASS, drc, lvs and levels among them, record FAIL (no row before a recorded run); 83.52 mW, drop 0.201%, 33 nets rerouted; power check PASS (0.301%, metal at most 14.52%); make handoff PASS, Liberty within 0.047 ns; ANTENNA PASS (29 rules, 0 markers, 1,492 s); drc-extra-eco PASS (862 rules with density, 0 markers, 2,621 s); its --release run was not run; not a release
+     - closure.rst

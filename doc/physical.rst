@@ -1388,7 +1388,10 @@ the farthest of the cells it joins. Places are lower-left corners in µm.
        term has its ``ID`` input tied high (``tie_spare_23_high``)
 
 The register's clock pin joins ``clknet_leaf_62_clk_core``, the ungated
-leaf of ``framing[0]``, which then drives 8 sinks, the fanout limit. Its
+leaf of ``framing[0]``, which then drives 8 sinks, the fanout limit; with
+the added load the leaf's sinks keep at least +0.147 ns of hold at their D
+and SCD pins at the fast corner (``make eco-report``, T64), against
++0.05 ns. Its
 reset pin joins the nearest reset net of the register file with room
 (``net41984``), and it sits in scan chain 75 between ``framing[0]`` and
 ``framing[1]``, on the same leaf, so no lockup latch is needed. The stage

@@ -1,7 +1,5 @@
-# Revision 0x02 on release 1.4's routed top, on the spare cells alone (doc/physical.rst, section Metal-only
-# change). Every net is found from the registers that it serves, and each step stops where the base netlist
-# is not built as the mapping expects. No cell is added, removed, moved or resized: only pins change nets. The
-# nets that gain or lose a pin lose their wires here and are routed again by flow/rcw_top/eco_route.tcl.
+# Nets are found from the registers that they serve, not by the netlist's generated names, and a step stops
+# where the base is not built as the mapping expects, so that a base with other gates is never patched wrongly.
 source flow/kit.tcl
 source flow/$::env(FLOW_LEVEL)/settings.tcl
 set build $::env(FLOW_BUILD)

@@ -1151,5 +1151,5 @@ runs are in the files named in the last column.
      - +0.060
      - 
      - 0
-     - partition SIGNOFF PASS (30 checks); changed top 32 checks PASS, drc, lvs and levels among them, record FAIL (no row before a recorded run); 83.52 mW, drop 0.201%, 33 nets rerouted; power check PASS (0.301%, metal at most 14.52%); make handoff PASS, Liberty within 0.047 ns; ANTENNA PASS (29 rules, 0 markers, 1,492 s); drc-extra-eco PASS (862 rules with density, 0 markers, 2,621 s); its --release run was not run; not a release
+     - partition SIGNOFF PASS (30 checks); changed top 32 checks PASS, drc, lvs and levels among them, record FAIL (no row before a recorded run); 83.52 mW, drop 0.201%, 33 nets rerouted; power check PASS (0.301%, metal at most 14.52%); make handoff PASS, Liberty within 0.047 ns; ANTENNA PASS (29 rules, 0 markers, 1,492 s); drc-extra-eco PASS (862 rules with density, 0 markers, 2,621 s); its --release run afterwards: 32 checks PASS, record FAIL (no row); not a release
      - closure.rst

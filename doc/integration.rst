@@ -466,7 +466,11 @@ the revisions apart by reading ``ID`` (0x5243_0140 for revision 0x01,
 0x5243_0240 for revision 0x02, with ``NUM_BINS`` = 64). Revision 0x02 adds
 ``FRAMING.lost`` (bit 3), which a beat with ``fft_sof`` low sets when the
 input port accepts it while it is quiet after a core reset (Interface,
-Input port and Revisions). Both revisions have the same ports, pins,
+Input port and Revisions). In revision 0x01 a ``COMMIT`` cut by
+``rst_cfg_n`` after the core has taken it acknowledges the next access
+when its check ends, so a ``COMMIT`` written next can be acknowledged
+before its own check has run. Revision 0x02 acknowledges every ``COMMIT``
+only after its own check and copy. Both revisions have the same ports, pins,
 outline, placement and partitions, and the same timing views of the
 partition.
 
@@ -481,8 +485,7 @@ partition.
      - signed off
    * - 0x02
      - ``make eco-top``, on release 1.4's routed top
-     - checked in the trials T64 and T65 on the main build, not yet in a
-       release
+     - checked in the trial T66 on the main build, not yet in a release
 
 On the main line ``make handoff`` writes the views of revision 0x02 (the
 changed top with the partition), with its Liberty check: in T65 on the main

@@ -413,12 +413,17 @@ so both come from the same base layers.
      - release 1.4
      - 0x5243_0140
      - ``FRAMING`` bit 3 reads 0; a beat discarded while the port is quiet
-       after a core reset sets no bit
+       after a core reset sets no bit. A ``COMMIT`` cut by ``rst_cfg_n``
+       after the core has taken it acknowledges the next access, when its
+       own check and copy end, so a ``COMMIT`` written next can be
+       acknowledged before its own check has run
    * - 0x02
      - the metal-only change on release 1.4's base layers
      - 0x5243_0240
      - ``FRAMING.lost`` (bit 3), set by a beat with ``fft_sof`` low accepted
-       while the port is quiet after a core reset (see Input port)
+       while the port is quiet after a core reset (see Input port). A
+       ``COMMIT`` cut by ``rst_cfg_n`` completes without an acknowledge, as
+       Where requests meet states
 
 Every other register, port and cycle is the same in both revisions.
 

@@ -1303,9 +1303,10 @@ Metal-only change
 -----------------
 
 A change of function after the base layers are fixed is made on the
-released top's routed database with the spare cells alone. Revision 0x02
-(``FRAMING.lost`` and the layout revision in ``ID``, Interface, Revisions)
-is the first. Its RTL, model and bench changes are patches in ``eco/``,
+released top's routed database with the spare cells and wiring alone.
+Revision 0x02 (``FRAMING.lost``, the layout revision in ``ID``, and a
+``COMMIT`` cut by ``rst_cfg_n`` that completes without an acknowledge,
+Interface, Revisions) is the first. Its RTL, model and bench changes are patches in ``eco/``,
 which ``make eco-sources`` applies to a copy under ``build/eco/src``, so
 ``rtl/``, ``model/`` and ``tb/`` stay as released and ``make`` still
 builds release 1.4's top unchanged. ``make eco-synth`` synthesizes the
@@ -1386,11 +1387,17 @@ the farthest of the cells it joins. Places are lower-left corners in µm.
      - 2043.8, 1784.2
      - high at ``ID``'s select, the old term of bit 9 otherwise; bit 8's
        term has its ``ID`` input tied high (``tie_spare_23_high``)
+   * - ``COMMIT``'s wait cleared by the register port's reset
+     - none
+     - 
+     - the reset pin of ``commit_wait`` moves from the register file's
+       reset net to the register port's core-side reset (``_09589_``, the
+       net of ``ack_core``), which then drives 6 pins
 
 The register's clock pin joins ``clknet_leaf_62_clk_core``, the ungated
 leaf of ``framing[0]``, which then drives 8 sinks, the fanout limit; with
 the added load the leaf's sinks keep at least +0.147 ns of hold at their D
-and SCD pins at the fast corner (``make eco-report``, T64), against
+and SCD pins at the fast corner (``make eco-report``, T66), against
 +0.05 ns. Its
 reset pin joins the nearest reset net of the register file with room
 (``net41984``), and it sits in scan chain 75 between ``framing[0]`` and
@@ -1404,7 +1411,10 @@ of its net, so no spare buffer repeats a net. The longest new net is
 ``error_lost``, 233 µm from the input port's ``quiet`` register to the
 register file's group, whose wire delay is 0.003 ns at the slow corner
 (``make eco-report``). The path from ``fft_sof`` to the new register has
-1.456 ns of setup slack at the slow corner.
+1.456 ns of setup slack at the slow corner. The register port's core-side reset,
+which ``commit_wait`` now joins, keeps 4.171 ns of recovery slack at the
+slow corner and 0.365 ns of removal slack at the fast corner at its
+sinks (``make eco-report``, T66).
 
 .. image:: images/rcw_top_eco.png
    :width: 900
@@ -1412,7 +1422,7 @@ register file's group, whose wire delay is 0.003 ns at the slow corner
 
 The picture (``make eco-picture``, ``scripts/eco_picture.py``) shows the
 wires and vias that the change adds between x 1400 and 2300 µm and y 1480
-and 1840 µm, on the main build (T64): the stray beat's net routed again
+and 1840 µm, on the main build (T66): the stray beat's net routed again
 from the input port's gate in the west, and the new nets about the
 register file in the east. The partitions lie above and below.
 
@@ -1431,13 +1441,15 @@ wire on Metal1 or Metal2 within 0.5 µm of a used spare's output are
 therefore routed again too. Only the routed nets' entries are taken from
 the scratch DEF, so every other net keeps the base's wires exactly.
 
-The changed nets are 28: 7 new nets from the spares' outputs, 8 nets of
+The changed nets are 29: 7 new nets from the spares' outputs, 8 nets of
 the base logic that gain or lose a pin, 9 tie nets (7 that lose spare
 inputs, one high tie that gains two pins and one that loses the
-flip-flop's reset), and the clock leaf, the reset net, the scan enable and
-the scan input that the register joins. With up to two nets beside each of
-the 7 outputs, the bound on ``nets_rerouted`` is 42. In T64 the stage freed
-5 nets beside the outputs, 33 in all.
+flip-flop's reset), the clock leaf, the reset net, the scan enable and
+the scan input that the register joins, and the register port's
+core-side reset, which ``commit_wait`` joins. The reset net that
+``commit_wait`` leaves is the one that the new register joins. With up to
+two nets beside each of the 7 outputs, the bound on ``nets_rerouted`` is
+43. In T66 the stage freed 5 nets beside the outputs, 34 in all.
 
 Checks of a change
 ~~~~~~~~~~~~~~~~~~
@@ -1454,7 +1466,7 @@ bars, then the own checks on the changed top (``make eco-checks``), and
 ``make drc-extra-eco`` the kit's extra rules. ``make eco-layers`` lists the
 mask layers that differ between the base's and the changed GDS and fails
 where a layer below Metal1, its fill or a placed cell differs (``make
-eco-layers-bad``). In T64 Metal1 to Metal5, Via1 to Via4 and the Metal2 to
+eco-layers-bad``). In T66 Metal1 to Metal5, Via1 to Via4 and the Metal2 to
 Metal4 fill differ, and no other layer.
 
 A later change follows the same steps: patches in ``eco/`` with a review

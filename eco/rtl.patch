@@ -20,7 +20,16 @@
    assign frame_complete = write_beat & !fft_sof & last_bin & chirp == 4'd15;
 --- a/rtl/rcw_reg_file.sv
 +++ b/rtl/rcw_reg_file.sv
-@@ -34,6 +34,7 @@
+@@ -3,6 +3,8 @@
+ ) (
+   input  logic        clk,
+   input  logic        rst_n,
++  // the register port's core-side reset (low with rst_n or the register port's reset)
++  input  logic        port_rst_n,
+ 
+   input  logic        access_valid,
+   input  logic        access_write,
+@@ -34,6 +36,7 @@
    input  logic        error_sof,
    input  logic        error_eoc,
    input  logic        error_bin,
@@ -28,17 +37,18 @@
    input  logic        frame_written,
    input  logic        frame_released
  );
-@@ -44,7 +45,8 @@
+@@ -44,7 +47,9 @@
    localparam logic [7:0] ADDR_COMMIT = 8'h03;
    localparam logic [7:0] ADDR_MBIST = 8'h04;
    localparam logic [7:0] ADDR_FRAMES = 8'h05;
 -  localparam logic [31:0] ID_VALUE = {24'h524301, 8'(NUM_BINS)};
-+  // bits [15:8]: the layout revision, 0x02 after the metal-only change that added FRAMING.lost
++  // bits [15:8]: the layout revision, 0x02 after the metal-only change that added FRAMING.lost and ended the
++  // acknowledge of a COMMIT cut by a register port reset
 +  localparam logic [31:0] ID_VALUE = {16'h5243, 8'h02, 8'(NUM_BINS)};
  
    logic write_access;
    logic stage_range;
-@@ -62,7 +64,7 @@
+@@ -62,7 +67,7 @@
    assign access_busy = commit_busy;
  
    // status registers
@@ -47,8 +57,28 @@
    logic [15:0] frames_written;
    logic [15:0] frames_released;
    logic        framing_clear;
-@@ -78,7 +80,7 @@
-       commit_wait <= 1'b0;
+@@ -70,24 +75,29 @@
+ 
+   assign framing_clear = write_access & access_addr == ADDR_FRAMING;
+ 
++  // The register port's reset clears the wait. A COMMIT cut from its handshake then ends without
++  // acknowledging a later access.
++  always_ff @(posedge clk or negedge port_rst_n) begin
++    if (!port_rst_n) begin
++      commit_wait <= 1'b0;
++    end else if (commit_start) begin
++      commit_wait <= 1'b1;
++    end else if (commit_done) begin
++      commit_wait <= 1'b0;
++    end
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       framing <= '0;
+       frames_written <= '0;
+       frames_released <= '0;
+-      commit_wait <= 1'b0;
        access_done <= 1'b0;
      end else begin
 -      framing <= (framing & ~(framing_clear ? access_wdata[2:0] : 3'b000)) | {error_bin, error_eoc, error_sof};
@@ -56,7 +86,16 @@
        frames_written <= frames_written + 16'(frame_written);
        frames_released <= frames_released + 16'(frame_released);
  
-@@ -100,7 +102,7 @@
+-      if (commit_start) begin
+-        commit_wait <= 1'b1;
+-      end else if (commit_done) begin
+-        commit_wait <= 1'b0;
+-      end
+-
+       access_done <= (access_valid & !commit_start) | (commit_wait & commit_done);
+     end
+   end
+@@ -100,7 +110,7 @@
      case (access_addr)
        ADDR_ID:      read_value = ID_VALUE;
        ADDR_STATUS:  read_value = {24'd0, mbist_fail, mbist_done, mbist_mode, hunting, buffer_state};
@@ -75,7 +114,15 @@
    logic        error_bin;
    logic        frame_written;
    logic        frame_released;
-@@ -170,6 +171,7 @@
+@@ -144,6 +145,7 @@
+   ) u_reg_file (
+     .clk            (clk_core),
+     .rst_n          (core_rst_n),
++    .port_rst_n     (core_port_rst_n),
+     .access_valid   (access_valid),
+     .access_write   (access_write),
+     .access_addr    (access_addr),
+@@ -170,6 +172,7 @@
      .mbist_flags    (mbist_flags),
      .error_sof      (error_sof),
      .error_eoc      (error_eoc),
@@ -83,7 +130,7 @@
      .error_bin      (error_bin),
      .frame_written  (frame_written),
      .frame_released (frame_released)
-@@ -267,6 +269,7 @@
+@@ -267,6 +270,7 @@
      .event_buffer   (event_buffer),
      .error_sof      (error_sof),
      .error_eoc      (error_eoc),

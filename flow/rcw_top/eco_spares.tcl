@@ -280,6 +280,13 @@ rewire $read_gate(9) S $not_id
 rewire $read_gate(9) A0 [tie sg13g2_tiehi $read_gate(9)]
 rewire $read_gate(9) A1 $other_terms
 
+# COMMIT's wait takes the register port's core-side reset, which its acknowledge register already has
+set commit_register [cell {u_reg_file.commit_wait$_DFFE_PP0P_}]
+set port_reset [pin_net [cell {u_reg_port.ack_core$_DFFE_PN0P_}] RESET_B]
+if {$port_reset eq [pin_net $commit_register RESET_B]} { error "eco: COMMIT's wait already has the register port's reset" }
+if {[loads $port_reset] >= $fanout_limit} { error "eco: reset net [$port_reset getName] is full" }
+rewire $commit_register RESET_B $port_reset
+
 # the touched nets lose their wires; a net's reach is the farthest that a pin of the change lies from the
 # nearest other pin of the net, which the spares' reach bounds
 set spans [open $build/eco_nets.txt w]

@@ -291,10 +291,11 @@ A request names a bin and returns its 16 chirps in order, two beats per
 chirp, 32 beats in all. Beat 2n carries channels 0 to 7 of chirp n, beat
 2n + 1 channels 8 to 15, and ``dop_last`` is high on beat 31. Beats of
 successive requests follow in the order the requests were accepted.
-``dop_data`` is held while ``dop_valid`` is high and ``dop_ready`` low.
+``dop_valid``, ``dop_data`` and ``dop_last`` are held while ``dop_valid``
+is high and ``dop_ready`` low.
 
 ``dop_req_ready`` is a register. It is high when the request queue (two
-entries) has room and a frame buffer is open for reading (see Frame
+entries, the request whose read commands are being issued included) has room and a frame buffer is open for reading (see Frame
 buffers). A request whose bin is ``NUM_BINS`` or above is accepted, returns
 32 beats of zero samples, and sets ``FRAMING.bin``.
 
@@ -306,7 +307,12 @@ completely written. The bound is 13.
 
 At the sustained rate, requests arrive back to back and ``dop_ready`` is
 high. The output then delivers one bin-chirp every two cycles, without a gap
-between requests or at a frame buffer swap.
+between requests or at a frame buffer swap. The exception is a frame whose
+chirps end in 12-bit blocks at ``NUM_BINS`` of 88 or more: the chirp 15
+reads of its first request wait for the frame's last words, so the output
+can pause before beat 30, by at most 36 cycles at a time and 36 cycles in
+all over a sustained run (Plan, Both sides at full rate). The sustained
+rate stays at two cycles per bin-chirp.
 
 Register port
 ~~~~~~~~~~~~~
@@ -345,7 +351,9 @@ writes. Reset values apply after a core reset.
      - RO
      - 0
      - [1:0] state of buffer 0, [3:2] state of buffer 1 (0 empty, 1 writing,
-       2 full, 3 reading), [4] input hunting, [5] MBIST mode, [6] MBIST done,
+       2 full, 3 reading), [4] input hunting, from a core reset, an
+       abandoned frame or a discarded beat until a frame starts, [5] MBIST
+       mode, [6] MBIST done,
        [7] MBIST fail
    * - 0x02
      - ``FRAMING``
@@ -358,11 +366,14 @@ writes. Reset values apply after a core reset.
    * - 0x03
      - ``COMMIT``
      - RW
-     - 0
-     - write: check the staging table and copy it to the committed table;
-       read: [0] last commit rejected for a width outside 4 to 12, [1] last
-       commit rejected over the budget, [29:16] bits per chirp of the
-       committed table
+     - bits [29:16] 60 x ``NUM_BINS`` (0x0F00_0000 with ``NUM_BINS`` = 64),
+       the rest 0
+     - write (any data): check the staging table and copy it to the
+       committed table; read: [0] last commit rejected for a width outside 4
+       to 12, [1] last commit rejected over the budget, each bit judged on
+       its own, the running sum taken over the staged widths as written;
+       [29:16] the end of the committed table's running sum in bits,
+       skipped bits included
    * - 0x04
      - ``MBIST``
      - RO
@@ -373,7 +384,10 @@ writes. Reset values apply after a core reset.
      - ``FRAMES``
      - RO
      - 0
-     - [15:0] frames written, [31:16] frame buffers released, both wrapping
+     - [15:0] frames written, counted at the edge that accepts a frame's
+       last beat; [31:16] frame buffers released, counted at the edge at
+       which the release request's chirp 0 command is issued; both
+       wrapping
    * - 0x10 to 0x1F
      - ``STAGE[i]``
      - RW
@@ -735,4 +749,6 @@ MBIST runs March C- on all 16 banks at once when the core leaves reset with
 ``test_mbist`` high. ``test_mbist_done`` rises when it ends, and
 ``test_mbist_fail`` with it where any bank failed. Both hold until the next
 core reset. In ``test_mode`` the reset synchronizers are bypassed, so that
-``rst_core_n`` and ``rst_cfg_n`` control every register directly.
+``rst_core_n`` and ``rst_cfg_n`` control every register directly. With
+``test_mode`` high and ``test_scan_en`` low (capture) the logic works as in
+func apart from that bypass.

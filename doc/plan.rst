@@ -131,7 +131,8 @@ Each of the two frame buffers is empty, writing, full or reading.
    * - empty
      - writing
      - a beat with ``fft_sof`` is accepted and this buffer is the writer's
-       next; the committed width table is copied into the buffer's width
+       next, which is the empty buffer; with both empty either may be
+       taken, and ``STATUS`` shows which; the committed width table is copied into the buffer's width
        table in the same cycle
    * - writing
      - full
@@ -188,12 +189,26 @@ Both sides at full rate
 Writing a frame takes 16 x ``NUM_BINS`` beats at two cycles each, which is
 32 x ``NUM_BINS`` cycles, and reading it takes ``NUM_BINS`` requests of 32
 cycles. Let the writer start frame k + 1 at W and the reader start frame k
-at R. The reader needs frame k + 1 full at R + 32 ``NUM_BINS``, which the
-writer reaches at W + 32 ``NUM_BINS`` - 2 plus a few cycles of request
-latency. The writer needs frame k's buffer at W + 32 ``NUM_BINS``, which the
-reader hands over at R + 32 ``NUM_BINS`` - 32 plus about 3 cycles. Both
-hold when W lies from about R - 29 to R - 2. The first frame sets W close
-to R, so neither side stalls once both run.
+at R. The reader's first request of frame k is accepted at the edge after
+the frame's last beat, and the next beat starts frame k + 1 one edge
+later, so W = R + 1. Frame k + 1 is full at W + 32 ``NUM_BINS`` - 1, as the
+reader finishes frame k. The writer needs frame k's buffer at W + 32
+``NUM_BINS``, which the reader hands over at R + 32 ``NUM_BINS`` - 32 plus
+about 3 cycles. Neither side waits for the other.
+
+Since the first request of a frame starts right after its last beat, its
+chirp 15 commands wait for ``wr_done`` (see Frame buffers). The frame's
+last word enters the write FIFO about 11 cycles after its beat and leaves it
+at most 54 cycles later, and ``wr_done`` releases the commands about 2
+cycles after that, some 67 cycles after the last beat. Without the wait the
+chirp 15 command would be issued about 31 cycles after it, so beat 30 can
+be late by at most 36 cycles. The wait matters only where the FIFO is still
+well filled at the frame's end, which is the case when the chirps end in
+12-bit blocks at ``NUM_BINS`` of 88 or more. A pause leaves the reader
+later for good, and the next frame's first request starts that much later
+after its last beat, so the pauses of a sustained run add up to no more
+than the longest wait, 36 cycles. The input never stalls, and the sustained
+rate stays at two cycles per bin-chirp.
 
 Width-table commit
 ~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,19 @@
  
  Each run is selected by ``+test=NAME`` and has a fixed ``+seed=N``, so it
  repeats exactly. The simulator appends ``+period_ns`` for ``clk_core``
-@@ -72,6 +73,17 @@
+@@ -61,7 +62,10 @@
+        ``clk_cfg`` cycles (4 more after a core reset, and the serial check
+        for ``COMMIT``), and read data stable while ``cfg_ack`` is high. Every
+        read of ``ID``, ``COMMIT``, ``STAGE``, ``TABLE`` and unused addresses
+-       is compared with the register model.
++       is compared with the register model. A ``COMMIT`` outside MBIST mode
++       is acknowledged no earlier than ``NUM_BINS`` cycles after its
++       earliest access edge, the fourth ``clk_core`` edge after the first
++       ``clk_cfg`` edge that sees its ``cfg_req`` high with both resets high.
+    * - ``test_mbist_done``, ``test_mbist_fail``
+      - Low outside MBIST mode and during a core reset. In MBIST mode
+        ``test_mbist_done`` stays high once it has risen. ``test_mbist_fail``
+@@ -72,6 +76,17 @@
         cycle of or the cycle after a change of ``A_BIST_EN``, judged by the
         bank model from the third clock edge on, resets included.
  
@@ -28,7 +40,7 @@
  The corner-turn latency of every request that finds the queue empty, the
  output idle and ``dop_ready`` high until its first beat must be exactly 12
  cycles, as specified, which is inside the bound of 13. A run stops with
-@@ -146,23 +158,34 @@
+@@ -146,23 +161,40 @@
         and offsets.
       - DR-2, DR-3, request binding and release
     * - ``+test=reset_traffic +seed=4``
@@ -64,15 +76,21 @@
         flight at a core reset must be carried out once the core is out of
         reset. After a register port reset the word holds the old or the new
 -       value and stays so. Then a frame is written and read.
-+       value and stays so. Then a beat sets ``FRAMING.lost`` while the port
-+       is quiet, and a core reset with the source idle clears it.
-+       ``FRAMING`` must read 0 in the first access, posted in the first
++       value and stays so. A ``COMMIT`` of a legal table is cut by a
++       register port reset of 80 ns, once with ``cfg_req`` held high through
++       a reset during the check, then in each ``clk_cfg`` cycle of the
++       handshake and in the first cycle after it, each followed by a
++       ``COMMIT`` raised in the first ``clk_cfg`` cycle after the release.
++       None may be acknowledged before its own check could have run, and
++       ``TABLE`` then holds the table. Then a beat sets ``FRAMING.lost``
++       while the port is quiet, and a core reset with the source idle clears
++       it. ``FRAMING`` must read 0 in the first access, posted in the first
 +       ``clk_cfg`` cycle after the release. Then a frame is written and
 +       read.
       - DR-4, register access against either reset
     * - ``+test=commit +seed=6``
       - Rejected commits over the budget by 8 bits and with widths 3 and 13,
-@@ -174,13 +197,22 @@
+@@ -174,13 +206,22 @@
         table.
       - DR-5, width-table commit
     * - ``+test=framing +seed=7``
@@ -102,7 +120,7 @@
     * - ``+test=mbist +seed=8 +verilator+rand+reset+2
         +verilator+seed+8``
       - From a random start state. A core reset with ``test_mbist`` high, then the data ports must stay
-@@ -201,9 +233,12 @@
+@@ -201,9 +242,12 @@
         ``NUM_BINS`` is below 128), and a commit in mid-frame.
       - DR-9, back-pressure
     * - ``+test=registers +seed=10``
@@ -118,7 +136,7 @@
       - Register map
     * - ``+test=random +seed=11``
       - The random run with other data, gaps and bins.
-@@ -216,7 +251,9 @@
+@@ -216,16 +260,35 @@
  
  The twelve runs take about 5.5 s together in Verilator on the RTL at
  ``NUM_BINS`` = 64 (the bench check's ``rtl_simulation_s`` in the top's mutant
@@ -129,10 +147,15 @@
  
  Choices where the specification is open
  ---------------------------------------
-@@ -227,6 +264,19 @@
- the first accepted commit. A table of exactly 8192 bits (``NUM_BINS`` = 128)
- does not fit a 13-bit field, so bit 29 is accepted as its top bit there.
  
+-The register map gives ``COMMIT`` a reset value of 0, but its field [28:16]
+-holds the bits per chirp of the committed table, which is 60 x ``NUM_BINS``
+-after reset. The bench leaves that field unchecked from a core reset until
+-the first accepted commit. A table of exactly 8192 bits (``NUM_BINS`` = 128)
+-does not fit a 13-bit field, so bit 29 is accepted as its top bit there.
++The bench leaves ``COMMIT`` bits [29:16] unchecked from a core reset until
++the first accepted commit.
++
 +A read returns the register's value from just before the edge of its
 +access. The first access after a core reset in mid-frame is expected to find
 +``lost`` set because the input port opens within 8 ``clk_core`` cycles of the release,
@@ -146,10 +169,25 @@
 +handshake. The edge-exact cases therefore raise their write on a register
 +port that has been idle for 4 ``clk_cfg`` cycles.
 +
++The access edge is specified only for a request raised on an idle port with
++both resets high. The bench bounds the acknowledge of every ``COMMIT`` from
++the earliest edge that this rule would give. In the first cycles after a
++reset the register port waits two more ``clk_cfg`` edges for its
++synchronizer, so there the bound is about 8 ``clk_core`` cycles looser than
++it need be.
+ 
  The hunting bit of ``STATUS`` is checked while hunting after a reset or a
  framing error and inside a frame, not between two frames. An ``fft_sof``
- beat with ``fft_eoc`` high is taken to start a frame and abandon it at once,
-@@ -371,3 +421,32 @@
+@@ -234,7 +297,7 @@
+ hunts.
+ 
+ The buffer fields of ``STATUS`` are compared as a pair in either order,
+-because which buffer takes the first frame is not specified.
++because either buffer may take a frame when both are empty.
+ 
+ The first 4 edges after a core reset are counted from the first rising edge
+ of ``clk_core`` after ``rst_core_n`` rises, so ``fft_ready`` and
+@@ -371,3 +434,35 @@
  issuing chirps 1 to 15 after its buffer is handed to the writer, and the
  next frame start copies a new width table into that buffer and rewrites its
  offsets during chirp 0.
@@ -179,7 +217,10 @@
 +On release 1.4's RTL every run fails at its first ``ID`` read (0x5243_0140).
 +With only the revision in ``ID`` changed to 0x02, five runs fail on
 +``FRAMING.lost``: ``framing``, ``registers``, ``reset_sweep`` and both
-+``reset_traffic`` runs. In the change's configuration the mutant check caught 29
++``reset_traffic`` runs. With the whole change but ``commit_wait`` reset by the
++core reset alone, as in release 1.4, only ``reset_sweep`` fails, on the
++acknowledge of a ``COMMIT`` raised after a register port reset that cut a
++check. In the change's configuration the mutant check caught 29
 +of 30 mutants over all modules and 17 of 20 in control logic, and the four
 +survivors are those described above.
 --- a/tb/rcw_tb.sv
@@ -224,7 +265,7 @@
  
    // request source and output sink
    typedef struct {
-@@ -249,6 +259,11 @@
+@@ -249,6 +259,18 @@
    bit cfg_commit_in_flight;
    bit cfg_check_reads;
    bit background_stop;
@@ -233,10 +274,17 @@
 +  bit cfg_sampled;
 +  real cfg_sample_time;
 +  longint cfg_sample_rises;
++  bit cfg_hold_in_reset;
++  bit commit_sampled;
++  real commit_sample_time;
++  longint commit_sample_rises;
++  real core_rise_time;
++  real cfg_edge_time;
++  longint cfg_edge_rises;
  
    initial begin
      clk_core = 1'b0;
-@@ -295,7 +310,9 @@
+@@ -295,7 +317,9 @@
      commit_error_model = 2'b00;
      commit_bits_model = table_bits(reset_table(), num_bins);
      commit_bits_known = 0;
@@ -247,7 +295,7 @@
      frames_written_model = 0;
      frames_released_model = 0;
    endfunction
-@@ -347,7 +364,7 @@
+@@ -347,7 +371,7 @@
  
    function automatic void store_beat(logic [511:0] data, logic eoc);
      if (eoc !== (port_bin == num_bins - 1)) begin
@@ -256,7 +304,7 @@
        abandon_frame();
        port_state = PORT_HUNT;
        return;
-@@ -410,7 +427,7 @@
+@@ -410,7 +434,7 @@
      in_beats++;
      if (port_state == PORT_FRAME) begin
        if (sof) begin
@@ -265,7 +313,7 @@
          abandon_frame();
          start_frame(data, eoc);
        end else begin
-@@ -419,8 +436,10 @@
+@@ -419,8 +443,10 @@
      end else begin
        if (sof)
          start_frame(data, eoc);
@@ -278,7 +326,7 @@
      end
    endfunction
  
-@@ -656,6 +675,7 @@
+@@ -656,6 +682,7 @@
      source_data = random_beat();
      source_stray = 0;
      source_restart = 0;
@@ -286,7 +334,7 @@
      if (frame_start && source_stray_beats > 0) begin
        source_sof = 1'b0;
        source_eoc = 1'b0;
-@@ -663,6 +683,12 @@
+@@ -663,6 +690,12 @@
        source_offering = 1;
        return;
      end
@@ -299,7 +347,7 @@
      if (frame_start && source_frames == 0)
        return;
      source_sof = frame_start;
-@@ -692,6 +718,10 @@
+@@ -692,6 +725,10 @@
        source_stray_beats--;
        return;
      end
@@ -310,7 +358,7 @@
      if (source_bin == 0 && source_chirp == 0)
        source_frames--;
      if (source_restart) begin
-@@ -731,6 +761,7 @@
+@@ -731,6 +768,7 @@
      bit take_input;
      bit take_request;
      bit take_beat;
@@ -318,7 +366,7 @@
  
      ready_in = fft_ready;
      ready_request = dop_req_ready;
-@@ -783,8 +814,27 @@
+@@ -783,8 +821,27 @@
      check_output(valid_out, data_out, last_out);
      check_mbist_pins(test_mbist_done, test_mbist_fail);
  
@@ -347,7 +395,7 @@
        source_next_beat();
      fft_valid = source_offering;
      fft_data = source_offering ? source_data : '0;
-@@ -833,6 +883,8 @@
+@@ -833,6 +890,8 @@
      end
  
      after_beat = take_input;
@@ -356,21 +404,26 @@
      if (take_input) begin
        accept_input(source_data, source_sof, source_eoc);
        source_advance();
-@@ -844,6 +896,13 @@
+@@ -844,6 +903,18 @@
    always @(posedge clk_core)
      reset_at_rise <= rst_core_n;
  
 +  // a clk_core edge at the instant of the sampling clk_cfg edge is not after it, whichever block runs first
 +  always @(posedge clk_core) begin
 +    core_rises++;
++    core_rise_time = $realtime;
 +    if ($realtime == cfg_sample_time)
 +      cfg_sample_rises = core_rises;
++    if ($realtime == commit_sample_time)
++      commit_sample_rises = core_rises - 1;
++    if ($realtime == cfg_edge_time)
++      cfg_edge_rises = core_rises;
 +  end
 +
    always @(negedge clk_core) begin
      core_step();
      ->core_tick;
-@@ -890,7 +949,9 @@
+@@ -890,7 +961,9 @@
          end
        end
      end else if (access.addr == ADDR_FRAMING) begin
@@ -381,7 +434,7 @@
      end
    endfunction
  
-@@ -910,6 +971,11 @@
+@@ -910,9 +983,19 @@
      if (!reset_seen)
        return;
  
@@ -393,12 +446,35 @@
      if (rst_cfg_n !== 1'b1) begin
        if (ack !== 1'b0)
          fail("cfg_ack high during a register port reset");
-@@ -988,9 +1054,28 @@
++      // a request held through the reset is taken afresh once the port is out of it
++      if (cfg_hold_in_reset && cfg_state == CFG_REQ) begin
++        cfg_timer = 0;
++        return;
++      end
+       if (cfg_state != CFG_IDLE) begin
+         if (cfg_current.write && cfg_current.addr >= ADDR_STAGE && cfg_current.addr < ADDR_STAGE + 16)
+           stage_known[cfg_current.addr - ADDR_STAGE] = 0;
+@@ -952,6 +1035,13 @@
+               fail($sformatf("read of address %h gave %h, expected %h (mask %h)", cfg_current.addr, rdata,
+                              value, mask));
+           end
++          if (cfg_commit_in_flight && !mbist_mode) begin
++            if (!commit_sampled)
++              fail("COMMIT acknowledged before its request was sampled out of reset");
++            else if (cfg_edge_rises - commit_sample_rises < 4 + num_bins)
++              fail($sformatf("COMMIT acknowledged %0d clk_core edges after it was sampled, too early for %0d bins",
++                             cfg_edge_rises - commit_sample_rises, num_bins));
++          end
+           if (cfg_current.write)
+             register_written(cfg_current);
+           cfg_req = 1'b0;
+@@ -988,9 +1078,42 @@
        cfg_timer = 0;
        cfg_core_reset_hit = (rst_core_n !== 1'b1);
        cfg_commit_in_flight = cfg_current.write && cfg_current.addr == ADDR_COMMIT;
 +      cfg_raised_quiet = cfg_quiet_cycles >= CFG_QUIET;
 +      cfg_sampled = 0;
++      commit_sampled = 0;
 +      framing_clear_applied = 0;
      end
    endfunction
@@ -407,6 +483,19 @@
 +  // model places a FRAMING clear there only for a request raised on an idle port out of reset, and otherwise
 +  // at the acknowledge.
 +  always @(posedge clk_cfg) begin
++    // A COMMIT's check starts no earlier than the fourth clk_core edge after the first edge here that sees its
++    // request with both resets high, and its cfg_ack rises at an edge here. A clk_core edge at the same instant
++    // counts as after the first and before the second.
++    cfg_edge_time = $realtime;
++    cfg_edge_rises = core_rises;
++    if (rst_cfg_n !== 1'b1 || rst_core_n !== 1'b1) begin
++      commit_sampled = 0;
++    end else if (cfg_state == CFG_REQ && cfg_commit_in_flight && !commit_sampled) begin
++      commit_sampled = 1;
++      commit_sample_time = $realtime;
++      commit_sample_rises = (core_rise_time == $realtime) ? core_rises - 1 : core_rises;
++    end
++
 +    if (cfg_state == CFG_REQ && !cfg_sampled) begin
 +      cfg_sampled = 1;
 +      cfg_sample_time = $realtime;
@@ -422,7 +511,7 @@
    always @(negedge clk_cfg) begin
      cfg_step();
      ->cfg_tick;
-@@ -1106,10 +1191,17 @@
+@@ -1106,10 +1229,17 @@
    endtask
  
    task automatic wait_source_idle();
@@ -441,7 +530,7 @@
    // reset asserted in the high phase of clk_core, so that no predicted transfer is cut short
    task automatic assert_resets(bit core, bit cfg);
      @(posedge clk_core);
-@@ -1220,7 +1312,32 @@
+@@ -1220,7 +1350,32 @@
    endtask
  
    task automatic check_framing(string what);
@@ -475,7 +564,7 @@
    endtask
  
    task automatic check_frames(string what);
-@@ -1376,6 +1493,7 @@
+@@ -1376,6 +1531,7 @@
      inject_bin = 3;
      send_frames(3);
      wait_frames(1);
@@ -483,7 +572,7 @@
      plan_frame_reads(40, 2, 0);
      background_stop = 0;
      fork
-@@ -1430,6 +1548,20 @@
+@@ -1430,6 +1586,20 @@
      plan_frame_reads(12, 2, 0);
      wait_reads_done();
      check_status("STATUS after the reset runs");
@@ -504,7 +593,17 @@
    endtask
  
    // a write of a STAGE word, with one reset started in each clk_cfg cycle of the access
-@@ -1452,7 +1584,7 @@
+@@ -1442,6 +1612,9 @@
+     bit acked;
+     width_table_t over;
+     int in_flight [3];
++    int cut_cycles;
++    int cut_before_ack;
++    bit cut_after_handshake;
+ 
+     // a rejected commit and a FRAMING bit, both cleared by every core reset
+     over = widest_table();
+@@ -1452,7 +1625,7 @@
      source_stray_beats = 1;
      wait_source_idle();
      cycles(4);
@@ -513,10 +612,49 @@
  
      for (int kind = 0; kind < 3; kind++) begin
        in_flight[kind] = 0;
-@@ -1510,6 +1642,16 @@
+@@ -1510,6 +1683,55 @@
      $display("resets with the write in flight: %0d core, %0d register port, %0d both of 10 each", in_flight[0],
               in_flight[1], in_flight[2]);
  
++    // A COMMIT cut by a register port reset is completed in the core without an acknowledge. A COMMIT raised in
++    // the first clk_cfg cycle after the release is acknowledged only after its own check.
++    load_table(random_valid_table());
++
++    // request held high through a reset during the check
++    cfg_cycles(CFG_QUIET);
++    cfg_hold_in_reset = 1;
++    id = cfg_post(1, ADDR_COMMIT, 32'h1);
++    @(cfg_tick);
++    cfg_cycles(2);
++    assert_resets(0, 1);
++    #(RESET_NS);
++    release_in_cfg_high(0, 1);
++    cfg_wait(id);
++    cfg_hold_in_reset = 0;
++
++    // a reset in each clk_cfg cycle of the handshake and in the first cycle after it
++    cut_cycles = 0;
++    cut_before_ack = 0;
++    cut_after_handshake = 0;
++    while (!cut_after_handshake) begin
++      cfg_cycles(CFG_QUIET);
++      id = cfg_post(1, ADDR_COMMIT, 32'h1);
++      @(cfg_tick);
++      cfg_cycles(cut_cycles);
++      cut_before_ack += (cfg_state == CFG_REQ) ? 1 : 0;
++      cut_after_handshake = cfg_completed > id;
++      assert_resets(0, 1);
++      #(RESET_NS);
++      release_in_cfg_high(0, 1);
++      reg_write(ADDR_COMMIT, 32'h1);
++      cut_cycles++;
++    end
++    $display("register port resets in %0d clk_cfg cycles of a COMMIT, %0d before its acknowledge", cut_cycles,
++             cut_before_ack);
++    reg_read(ADDR_COMMIT, value);
++    for (int i = 0; i < 16; i++)
++      reg_read(ADDR_TABLE + 8'(i), value);
++
 +    // lost set after the last reset, then a core reset with the source idle and a read in the first cycle after it
 +    source_stray_beats = 1;
 +    wait_source_idle();
@@ -530,7 +668,7 @@
      // the data ports still work
      commit_table(random_valid_table(), 2'b00);
      send_frames(1);
-@@ -1583,6 +1725,19 @@
+@@ -1583,6 +1805,19 @@
    task automatic run_framing();
      source_full_scale = 0;
      source_gap_percent = 0;
@@ -550,7 +688,7 @@
      commit_table(random_valid_table(), 2'b00);
  
      // fft_sof inside a frame restarts it
-@@ -1649,22 +1804,30 @@
+@@ -1649,22 +1884,30 @@
        fail("bench: an abandoned frame was counted");
  
      // beats without fft_sof after a complete frame
@@ -584,7 +722,7 @@
    endtask
  
    // a March from a core reset over one bank whose output bit is stuck
-@@ -1776,6 +1939,7 @@
+@@ -1776,6 +2019,7 @@
      logic [7:0] unused [$];
  
      // reset values
@@ -592,7 +730,7 @@
      check_status("STATUS after reset");
      check_framing("FRAMING after reset");
      check_frames("FRAMES after reset");
-@@ -1786,6 +1950,16 @@
+@@ -1786,6 +2030,16 @@
      end
      reg_read(ADDR_COMMIT, data);
  
@@ -609,7 +747,7 @@
      // unused addresses and read-only registers
      for (int a = 6; a < 16; a++)
        unused.push_back(8'(a));
-@@ -1859,6 +2033,7 @@
+@@ -1859,6 +2113,7 @@
    initial begin
      failures = 0;
      edge_count = 0;
@@ -617,7 +755,7 @@
      reset_seen = 0;
      core_in_reset = 0;
      release_edge = 0;
-@@ -1884,6 +2059,9 @@
+@@ -1884,6 +2139,9 @@
      source_stray_beats = 0;
      source_restart = 0;
      source_stray = 0;
@@ -627,7 +765,7 @@
      source_data = '0;
      source_sof = 0;
      source_eoc = 0;
-@@ -1906,6 +2084,12 @@
+@@ -1906,6 +2164,19 @@
      cfg_captured = '0;
      cfg_commit_in_flight = 0;
      cfg_check_reads = 0;
@@ -636,6 +774,13 @@
 +    cfg_sampled = 0;
 +    cfg_sample_time = -1.0;
 +    cfg_sample_rises = 0;
++    cfg_hold_in_reset = 0;
++    commit_sampled = 0;
++    commit_sample_time = -1.0;
++    commit_sample_rises = 0;
++    core_rise_time = -1.0;
++    cfg_edge_time = -1.0;
++    cfg_edge_rises = 0;
 +    framing_clear_applied = 0;
      reset_core_model();
      clear_statistics();

@@ -1,6 +1,7 @@
-# The top after the metal-only change of revision 0x02 (FRAMING.lost and the layout revision in ID), made on
-# release 1.4's routed top by flow/rcw_top/eco_spares.tcl with the top's spare cells alone. The design and the
-# bench are the copies that make eco-sources patches (eco/*.patch); files.synth is the patched RTL synthesized.
+# The top after the metal-only change of revision 0x02 (FRAMING.lost, the layout revision in ID, and COMMIT's
+# acknowledge after a register port reset), made on release 1.4's routed top by flow/rcw_top/eco_spares.tcl with
+# the top's spare cells and wiring alone. The design and the bench are the copies that make eco-sources patches
+# (eco/*.patch); files.synth is the patched RTL synthesized.
 include = ["signoff/rcw_top.limits.toml", "signoff/rcw_top.common.toml"]
 design = "designs/rcw_top_eco.json"
 
@@ -34,6 +35,11 @@ patch = "tests/faults/lost_after_frame.patch"
 build = "make eco-sources"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/commit_ack_stale.patch"
+build = "make eco-sources"
+fails = "bench"
+
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -54,8 +60,9 @@ max = 0
 # the base logic that gain or lose a pin (stray beat, quiet, FRAMING's clear, its select, write data bit 3, the
 # read data terms of bits 3 and 9, and the ID select); 9 tie nets (7 that lose spare inputs, the high tie that
 # gains two pins and the one that loses the flip-flop's reset); the clock leaf, the reset net, the scan enable
-# and the scan input that the new flip-flop joins: 28 in all. The router may also take up the wires that pass
+# and the scan input that the new flip-flop joins; the register port's core-side reset, which COMMIT's wait
+# joins (the reset net that it leaves is the one the new flip-flop joins): 29 in all. The router may also take up the wires that pass
 # over a spare's output pin, which were laid when that pin was unused: at most 2 for each of the 7 outputs.
 [[goal]]
 figure = "nets_rerouted"
-max = 42
+max = 43

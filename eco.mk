@@ -7,7 +7,9 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(RTL_FILES) $(wildcard model/*.sv) $(wildcard tb/*.sv) $(ECO_PATCHES)
+$(ECO)/sources.sum: $(RTL_FILES) $(wildcard model/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*.rst) $(ECO_PATCHES) FORCE
+	$(call checksum)
+$(ECO_SRC)/applied: $(ECO)/sources.sum
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done

@@ -1153,3 +1153,13 @@ runs are in the files named in the last column.
      - 0
      - partition SIGNOFF PASS (30 checks); changed top 32 checks PASS, drc, lvs and levels among them, record FAIL (no row before a recorded run); 83.52 mW, drop 0.201%, 33 nets rerouted; power check PASS (0.301%, metal at most 14.52%); make handoff PASS, Liberty within 0.047 ns; ANTENNA PASS (29 rules, 0 markers, 1,492 s); drc-extra-eco PASS (862 rules with density, 0 markers, 2,621 s); its --release run afterwards: 32 checks PASS, record FAIL (no row); not a release
      - closure.rst
+   * - T66
+     - top
+     - revision 0x02 with COMMIT's acknowledge mended (commit_wait on the register port's core-side reset), on a new main build (both levels built again, the top's DEF and database R12's by SHA-256): make eco-top eco-synth, then the sign-off command with --only frozen,equiv,goals,slack,crossings,electrical; make eco-report, eco-layers, eco-picture; the patched bench with --only design,bench,faults
+     - +0.535
+     - 0
+     - +0.060
+     - 
+     - 0 in the router's check
+     - frozen, equiv, crossings, electrical, slack PASS; goals 0 cells added, removed, moved or resized, 34 nets rerouted (bound 43; goals ERROR only for the bench and size figures that --only left out); bench 16/16 and faults 3/3 PASS, the mend's undoing caught by reset_sweep; reset recovery +4.171, removal +0.365 ns; leaf sinks' hold +0.147 ns; only Metal1 to Metal5, Via1 to Via4 and metal fill differ; make drc-extra-eco on it stopped after 20 minutes, since it held 38 GB beside R13; not a release
+     - closure.rst

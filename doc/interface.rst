@@ -675,7 +675,8 @@ Where requests meet
    * - Register access against ``rst_cfg_n``
      - the register port's handshake is cleared; an access whose request the
        core has already taken is completed in the core and its acknowledge
-       discarded
+       discarded; an access raised after the reset is taken only once a
+       cut ``COMMIT``'s check and copy have ended
    * - Memory test against functional traffic
      - in MBIST mode ``fft_ready``, ``dop_req_ready`` and ``dop_valid`` stay
        low; ``cfg_`` reads work and writes to ``STAGE`` and ``COMMIT`` are

@@ -485,11 +485,11 @@ partition.
      - signed off
    * - 0x02
      - ``make eco-top``, on release 1.4's routed top
-     - checked in the trial T66 on the main build, not yet in a release
+     - release 1.5, signed off in R13
 
-On the main line ``make handoff`` writes the views of revision 0x02 (the
-changed top with the partition), with its Liberty check: in T65 on the main
-build they passed, within 0.047 ns, as release 1.4's did in R12. Release
+``make handoff`` writes the views of revision 0x02 (the changed top with
+the partition), with its Liberty check: in R13 they passed, within
+0.047 ns, as release 1.4's did in R12. Release
 1.4's views come with ``HANDOFF_TOP=build/rcw_top
 HANDOFF_TOP_SIGNOFF=build/signoff/rcw_top``.
 
@@ -508,19 +508,21 @@ scan ports) holds 282 flip-flops in revision 0x02 against 281 in revision
 Open items at release
 ---------------------
 
-Release 1.4 is signed off in R12 (runs/release_r12.txt): both levels
-passed, whole and ``--release``, with the density rules; every own check
-passed; ``make handoff`` passed; and in the same clone the kit's extra
-DRC rules with the density rules on the filled top (D7) and the strict
-antenna deck on its GDS (A10) found no marker. Against release 1.3 only
-the top's cells changed: 938 hold cells in place of 1,873, 227 of them on
-the scan shift paths in place of 1,009, 4,241 repair buffers in place of
-4,224, 1,550 buffers of the scan enable in place of 1,543 and 1,070
-antenna diodes in place of 1,075, so 27,748 placed cells without spares
-in place of 28,664 (runs/closure.rst, section Release 1.4 against release
-1.3). ``signoff/pending`` lists the goals that the release misses (placed
-cells of a partition and of all levels, the partition's power), each with
-its figure, cause and attempts. What the chip team should know
+Release 1.5 (revision 0x02) is signed off in R13 (runs/release_r13.txt):
+the partition, release 1.4's top and the changed top passed, whole and
+``--release``, with the density rules; every own check passed on the
+changed top; ``make handoff`` passed; and in the same clone the kit's
+extra DRC rules with the density rules on the changed top (D8) and the
+strict antenna deck on its GDS (A11) found no marker. The change keeps
+every cell of release 1.4, whose figures follow. Against release 1.3 only
+the top's cells changed in release 1.4: 938 hold cells in place of 1,873,
+227 of them on the scan shift paths in place of 1,009, 4,241 repair
+buffers in place of 4,224, 1,550 buffers of the scan enable in place of
+1,543 and 1,070 antenna diodes in place of 1,075, so 27,748 placed cells
+without spares in place of 28,664 (runs/closure.rst, section Release 1.4
+against release 1.3). ``signoff/pending`` lists the goals that the release
+misses (placed cells of a partition and of all levels, the partition's
+power), each with its figure, cause and attempts. What the chip team should know
 besides:
 
 * Over a partition the top routes on TopMetal1 between the partition's

@@ -1163,3 +1163,33 @@ runs are in the files named in the last column.
      - 0 in the router's check
      - frozen, equiv, crossings, electrical, slack PASS; goals 0 cells added, removed, moved or resized, 34 nets rerouted (bound 43; goals ERROR only for the bench and size figures that --only left out); bench 16/16 and faults 3/3 PASS, the mend's undoing caught by reset_sweep; reset recovery +4.171, removal +0.365 ns; leaf sinks' hold +0.147 ns; only Metal1 to Metal5, Via1 to Via4 and metal fill differ; make drc-extra-eco on it stopped after 20 minutes, since it held 38 GB beside R13; not a release
      - closure.rst
+   * - R13
+     - both
+     - release run in a clean clone of 06fd78b84d23efcd8d318ed8cafcca8b93f08bb6 (release 1.5, revision 0x02 with COMMIT's acknowledge mended; make top eco-top eco-synth, make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4, make handoff, then make drc-extra-eco alone); every layout file byte for byte the main build's (T66), the base top's DEF, database and netlist R12's
+     - +0.837, +0.535
+     - 0
+     - +0.086, +0.060
+     - 
+     - 0
+     - SIGNOFF PASS for the partition (29 checks whole, 30 --release), release 1.4's top (30, 31) and the changed top (32, 33: frozen, goals with 0 cells added, removed, moved or resized and 34 nets rerouted, faults 3 of 3, mutants 29/30 and 17/20); 83.52 mW, drop 0.201%; own checks on the changed top all PASS: flat timing (+0.511 / +0.069 ns, with fill +0.377 / +0.070), scan shift (16 and 96 chains), four-state, MBIST with both fault polarities, power check (0.301%); make handoff PASS, Liberty within 0.047 ns; the record added the changed top's rows to runs/signoff.csv
+     - release_r13.txt
+   * - A11
+     - top
+     - scripts/antenna_strict.sh on R13's changed top GDS in its clone (ANTENNA_THREADS=4), beside R13's partition run
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - ANTENNA PASS: 29 rules, 0 markers, 1,363 s
+     - release_r13.txt
+   * - D8
+     - top
+     - make drc-extra-eco (signoff run signoff/rcw_top_eco_drc.toml --only drc -j 4, the extra rules and density) in R13's clone after its whole runs and make handoff, alone on the machine
+     - 
+     - 
+     - 
+     - 
+     - 0 (the partitions black boxes, passed in their own run)
+     - drc PASS, 862 rules with density, 2,530 s
+     - release_r13.txt

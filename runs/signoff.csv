@@ -32,3 +32,20 @@ rcw_top,setup_slack_ns,0.533062
 rcw_top,synth_cells,17573
 rcw_top,timed_endpoints,59047
 rcw_top,wire_length_um,3.75358e+06
+rcw_top_eco,bench_ct_latency_cycles,12
+rcw_top_eco,bench_cycles,11352
+rcw_top_eco,bench_in_cycles_per_beat,2
+rcw_top_eco,bench_out_cycles_per_bin_chirp,2
+rcw_top_eco,cell_area_um2,754787
+rcw_top_eco,core_area_um2,1.3247e+07
+rcw_top_eco,die_area_um2,1.43613e+07
+rcw_top_eco,excepted_endpoints,3770
+rcw_top_eco,exceptions,15
+rcw_top_eco,hold_slack_ns,0.060291
+rcw_top_eco,max_delays_ns,9.708
+rcw_top_eco,period_ns,9.708
+rcw_top_eco,power_mw,83.5232
+rcw_top_eco,setup_slack_ns,0.535206
+rcw_top_eco,synth_cells,17620
+rcw_top_eco,timed_endpoints,59056
+rcw_top_eco,wire_length_um,3.75544e+06

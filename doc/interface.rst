@@ -295,9 +295,10 @@ successive requests follow in the order the requests were accepted.
 is high and ``dop_ready`` low.
 
 ``dop_req_ready`` is a register. It is high when the request queue (two
-entries, the request whose read commands are being issued included) has room and a frame buffer is open for reading (see Frame
-buffers). A request whose bin is ``NUM_BINS`` or above is accepted, returns
-32 beats of zero samples, and sets ``FRAMING.bin``.
+entries, the request whose read commands are being issued included) has
+room and a frame buffer is open for reading (see Frame buffers). A request
+whose bin is ``NUM_BINS`` or above is accepted, returns 32 beats of zero
+samples, and sets ``FRAMING.bin``.
 
 The corner-turn latency is counted from the cycle in which a request is
 accepted to the cycle in which its first beat is offered on ``dop_valid``.

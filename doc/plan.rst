@@ -132,8 +132,8 @@ Each of the two frame buffers is empty, writing, full or reading.
      - writing
      - a beat with ``fft_sof`` is accepted and this buffer is the writer's
        next, which is the empty buffer; with both empty either may be
-       taken, and ``STATUS`` shows which; the committed width table is copied into the buffer's width
-       table in the same cycle
+       taken, and ``STATUS`` shows which; the committed width table is
+       copied into the buffer's width table in the same cycle
    * - writing
      - full
      - the frame's last beat (bin ``NUM_BINS`` - 1 of chirp 15, with

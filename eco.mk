@@ -42,7 +42,7 @@ $(TOP_ECO)/9_eco_scratch.def: $(TOP_ECO)/route.sum
 
 $(TOP_ECO)/9_eco_routed.def: $(TOP_ECO)/9_eco_scratch.def $(TOP_ECO)/9_eco_patched.def flow/eco_splice.py
 	python3 flow/eco_splice.py --patched $(TOP_ECO)/9_eco_patched.def --routed $(TOP_ECO)/9_eco_scratch.def \
-	  --nets $(TOP_ECO)/eco_nets.txt $(TOP_ECO)/eco_freed.txt --output $@
+	  --nets $(TOP_ECO)/eco_nets.txt $(TOP_ECO)/eco_freed.txt --branches $(TOP_ECO)/eco_branches.txt --output $@
 
 $(TOP_ECO)/finish.sum: $(TOP_ECO)/9_eco_routed.def $(PART_VIEWS) constraints/rcw_top.sdc flow/rcw_top/eco_finish.tcl flow/rcw_top/settings.tcl $(KIT_TCL) FORCE
 	$(call checksum)

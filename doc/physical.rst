@@ -1393,6 +1393,28 @@ the farthest of the cells it joins. Places are lower-left corners in µm.
      - the reset pin of ``commit_wait`` moves from the register file's
        reset net to the register port's core-side reset (``_09589_``, the
        net of ``ack_core``), which then drives 6 pins
+   * - antenna load on the input of ``rebuffer39584``
+     - ``spare_28_inv_2``
+     - 2589.1, 1538.5
+     - its input joins ``net39583``, the net between the inverter pair
+       that carries ``u_write_addr``'s ``wr_samples[500]`` to partition
+       3's ``wr_samples[116]``; its output stays open
+
+The antenna load mends a fault of the base's routes, not of its
+function. ``net39583`` runs 1.4 mm and climbs to TopMetal2 and back, so
+that at TopMetal1 the input of ``rebuffer39584`` (``sg13g2_inv_1``,
+0.24 µm² of gate) holds two TopMetal1 wires but not its driver, which
+joins it only through TopMetal2. The strict antenna deck reads a
+cumulative ratio of 194.0 on TopMetal1 there in the base's GDS, as does
+the router's check, under the limit of 200; another measurement of the
+same GDS read 235, which the project's checks do not reproduce (Open
+items in the README). Since TopVia1 and the layers above stay as the base has
+them, the net keeps every wire and gains the input of the nearest free
+spare inverter (0.48 µm² of gate) by a branch on Metal2 to Metal4: the
+deck then reads 74.4 at ``rebuffer39584`` and 82.8 at the spare's input
+(T67, on a window of the GDS around the net with the deck's bar set
+low). The stage finds the net from partition 3's pin and stops where the
+inverter pair is not built as expected.
 
 The register's clock pin joins ``clknet_leaf_62_clk_core``, the ungated
 leaf of ``framing[0]``, which then drives 8 sinks, the fanout limit; with
@@ -1441,15 +1463,28 @@ wire on Metal1 or Metal2 within 0.5 µm of a used spare's output are
 therefore routed again too. Only the routed nets' entries are taken from
 the scratch DEF, so every other net keeps the base's wires exactly.
 
-The changed nets are 29: 7 new nets from the spares' outputs, 8 nets of
-the base logic that gain or lose a pin, 9 tie nets (7 that lose spare
-inputs, one high tie that gains two pins and one that loses the
+A branch, such as the antenna load's, joins a spare's input to a net that
+keeps every wire, TopMetal ones included. In the scratch session that
+net's wires become fixed wires of the net itself, its other pins leave it,
+and a pin of the session placed on the net's own Metal3 or Metal4 wire
+nearest to the spare is the branch's other end; the router then lays only
+the branch, and ``flow/eco_splice.py`` adds its wires to all of the net's
+own (``eco_branches.txt``). Routed from the gate's pin instead, the
+branch's first via stood 0.04 µm beside the net's own via on the same
+pin, or the pin had no access point left (two trials of T67).
+
+The changed nets are 31: 7 new nets from the spares' outputs, 9 nets of
+the base logic that gain or lose a pin (``net39583`` among them, which
+keeps its wires and gains the antenna load's branch), 10 tie nets (8 that
+lose spare inputs, one high tie that gains two pins and one that loses the
 flip-flop's reset), the clock leaf, the reset net, the scan enable and
 the scan input that the register joins, and the register port's
 core-side reset, which ``commit_wait`` joins. The reset net that
-``commit_wait`` leaves is the one that the new register joins. With up to
-two nets beside each of the 7 outputs, the bound on ``nets_rerouted`` is
-43. In T66 the stage freed 5 nets beside the outputs, 34 in all.
+``commit_wait`` leaves is the one that the new register joins. The
+antenna load's output stays open, so no net is freed beside it. With up
+to two nets beside each of the 7 outputs this allows 45; the bound on
+``nets_rerouted`` stays at the 43 of release 1.5. In T67 the stage freed 5
+nets beside the outputs, 36 in all.
 
 Checks of a change
 ~~~~~~~~~~~~~~~~~~

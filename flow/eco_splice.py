@@ -2,7 +2,9 @@
 
 The patched DEF holds the change's connections with the changed nets unrouted, and the scratch DEF the same
 design after routing those nets alone. The result is the patched DEF with the routed nets' entries taken from
-the scratch DEF, so every other net keeps its wires exactly as written in the base.
+the scratch DEF, so every other net keeps its wires exactly as written in the base. A branch (a line of the
+branches file: the net, then the pins that the branch joins) is the only wire of its net in the scratch DEF,
+where the net's own wires were fixed; the branch's wires are added to those that the net keeps.
 """
 import argparse
 import sys
@@ -31,6 +33,7 @@ def main():
     parser.add_argument("--patched", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--nets", required=True, nargs="+", help="files whose first column names a routed net")
+    parser.add_argument("--branches", help="file of branches, one a line, whose wires join their net's")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -57,6 +60,27 @@ def main():
             sys.exit(f"splice: net {name} has {pins} pins and no route in {args.routed}")
         replacements[patched_entries[name][0]] = (patched_entries[name][1], entry)
 
+    branches = []
+    if args.branches:
+        with open(args.branches) as handle:
+            branches = [line.split()[0] for line in handle if line.strip()]
+    for name in branches:
+        if name not in patched_entries or name not in routed_entries:
+            sys.exit(f"splice: net {name} of a branch is missing from a DEF")
+        first, last = patched_entries[name]
+        if first in replacements:
+            sys.exit(f"splice: net {name} is both routed anew and given a branch")
+        kept = "".join(patched[first:last]).rstrip()
+        if "+ ROUTED" not in kept or not kept.endswith(";"):
+            sys.exit(f"splice: net {name} has no wires in {args.patched} to add a branch to")
+        text = "".join(routed[slice(*routed_entries[name])]).rstrip()
+        if "+ ROUTED" not in text or not text.endswith(";"):
+            sys.exit(f"splice: the branch of {name} has no route in {args.routed}")
+        wires = text.split("+ ROUTED", 1)[1].rstrip(";").rstrip()
+        if "+" in wires:
+            sys.exit(f"splice: the branch of {name} has more than wires after its route")
+        replacements[first] = (last, [kept[:-1].rstrip() + "\n      NEW" + wires + " ;\n"])
+
     output = []
     i = 0
     while i < len(patched):
@@ -69,7 +93,7 @@ def main():
             i += 1
     with open(args.output, "w") as handle:
         handle.writelines(output)
-    print(f"splice: {len(replacements)} nets routed into {args.output}")
+    print(f"splice: {len(replacements) - len(branches)} nets routed and {len(branches)} branches into {args.output}")
 
 
 if __name__ == "__main__":

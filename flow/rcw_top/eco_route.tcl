@@ -20,6 +20,60 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 
+# A branch (eco_branches.txt: net, the gate that it serves, the spare input that it reaches) joins a spare's
+# input to a net that keeps every wire. Here the net's wires become fixed wires of the net itself, its other pins
+# leave it, and a pin of the scratch session on its Metal3 or Metal4 wire nearest to the spare is the branch's
+# other end; flow/eco_splice.py adds the branch's wires to the net's own. The fixed vias over the pins that left
+# the net show as shorts in this session alone, and the router ends with those markers left.
+set branches {}
+set list [open $build/eco_branches.txt r]
+foreach line [split [read $list] "\n"] {
+  if {[llength $line] == 0} continue
+  lassign $line name gate gate_pin load load_pin
+  set net [$block findNet $name]
+  set spare_pin [[$block findInst $load] findITerm $load_pin]
+  if {$net eq "NULL" || [$spare_pin getNet] ne $net} { error "eco route: $load/$load_pin is not on $name" }
+  lassign [$spare_pin getAvgXY] found sx sy
+  set target ""
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set boxes {}
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set box [$via getBBox]
+      lappend boxes [list $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
+      continue
+    }
+    set layer [$shape getTechLayer]
+    set box [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    lappend boxes $box
+    if {[$layer getName] ni {Metal3 Metal4} || max([$shape getDX], [$shape getDY]) < [$block getDefUnits]} continue
+    set cx [expr {max([$shape xMin], min($sx, [$shape xMax]))}]
+    set cy [expr {max([$shape yMin], min($sy, [$shape yMax]))}]
+    set far [expr {abs($cx - $sx) + abs($cy - $sy)}]
+    if {$target eq "" || $far < $target_far} { set target $box; set target_far $far }
+  }
+  if {$target eq ""} { error "eco route: $name has no wire on Metal3 or Metal4 to join" }
+  set fixed [odb::dbSWire_create $net ROUTED]
+  foreach box $boxes { odb::dbSBox_create $fixed {*}$box NONE }
+  odb::dbWire_destroy [$net getWire]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $spare_pin} { $iterm disconnect }
+  }
+  set bterm [odb::dbBTerm_create $net eco_branch_[llength $branches]]
+  $bterm setIoType INPUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin {*}$target
+  $bpin setPlacementStatus PLACED
+  puts [format "eco route: branch of %s from %s/%s to its wire on %s, %.1f um away" $name $load $load_pin \
+    [[lindex $target 0] getName] [expr {$target_far / double([$block getDefUnits])}]]
+  lappend branches $name
+}
+close $list
+
 # The spares' outputs were never routed, so wires of other nets may pass over them and leave the router no
 # access point. Nets with a wire on Metal1, Via1 or Metal2 within half a micrometre of such a pin are routed
 # again with the change.
@@ -29,7 +83,7 @@ set list [open $build/eco_spares.txt r]
 foreach line [split [read $list] "\n"] {
   if {[llength $line] == 0} continue
   foreach iterm [[$block findInst [lindex $line 0]] getITerms] {
-    if {![$iterm isOutputSignal]} continue
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set box [$iterm getBBox]
     lappend outputs [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
@@ -57,7 +111,7 @@ set freed {}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
-  if {[dict exists $changed [$net getName]] || [$net isSpecial]} continue
+  if {[dict exists $changed [$net getName]] || [$net isSpecial] || [$net getName] in $branches} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set boxes {}
@@ -85,7 +139,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco route: $held nets held, [dict size $changed] of the change and [llength $freed] beside the spares' outputs to route"
+puts "eco route: $held nets held, [dict size $changed] of the change, [llength $branches] branches and [llength $freed] beside the spares' outputs to route"
 set list [open $build/eco_freed.txt w]
 foreach name $freed { puts $list $name }
 close $list

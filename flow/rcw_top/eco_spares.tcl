@@ -287,6 +287,35 @@ if {$port_reset eq [pin_net $commit_register RESET_B]} { error "eco: COMMIT's wa
 if {[loads $port_reset] >= $fanout_limit} { error "eco: reset net [$port_reset getName] is full" }
 rewire $commit_register RESET_B $port_reset
 
+# Antenna load. On the base, the inverter pair that carries u_write_addr's wr_samples[500] to partition 3's
+# wr_samples[116] has a net of 1.4 mm that climbs to TopMetal2 and back, so that at TopMetal1 the second
+# inverter's input holds two TopMetal1 wires but not its driver: a cumulative ratio of 194.0 on TopMetal1 by the
+# strict antenna deck (scripts/antenna_strict.sh) and the router's check, and of 235 by another measurement of
+# the same GDS, against the limit of 200. TopVia1 and the layers above stay as the base has them, so the net keeps
+# every wire and gains the input of the nearest free spare inverter (0.48 um2 of gate against the gate's 0.24),
+# by a branch that the route stage lays on Metal2 to Metal5; the spare's output stays open. The net is found
+# from the partition pin that it serves.
+set branches {}
+proc antenna_load {gate pin} {
+  set net [pin_net $gate $pin]
+  set load [spare inv_2 [list $gate]]
+  set tie_net [pin_net $load A]
+  [$load findITerm A] disconnect
+  [$load findITerm A] connect $net
+  dict set ::touched [$tie_net getName] 1
+  lappend ::branches [list [$net getName] [$gate getName] $pin [$load getName] A]
+  puts "eco: [$load getName]/A from [$tie_net getName] to [$net getName], a branch from [$gate getName]/$pin"
+}
+set antenna_gate [expect [driver [pin_net [cell u_part3] {wr_samples[116]}]] sg13g2_inv_1]
+set antenna_driver [expect [driver [pin_net $antenna_gate A]] sg13g2_inv_2]
+if {[[pin_net $antenna_driver A] getName] ne {u_write_addr.wr_samples\[500\]}} {
+  error "eco: partition 3's wr_samples\[116\] is not driven from u_write_addr's wr_samples\[500\] by an inverter pair"
+}
+antenna_load $antenna_gate A
+set record [open $build/eco_branches.txt w]
+foreach branch $branches { puts $record $branch }
+close $record
+
 # the touched nets lose their wires; a net's reach is the farthest that a pin of the change lies from the
 # nearest other pin of the net, which the spares' reach bounds
 set spans [open $build/eco_nets.txt w]

@@ -71,6 +71,19 @@ eco-layers-bad:
 	  -rd lyp=$(KIT_LAYERS) -rd out=$(ECO)/layers_bad/layers.txt > /dev/null
 	grep -F "Activ.drawing" $(ECO)/layers_bad/layers.txt
 
+# a branch's wires go after its net's own, and a branch without a route in the scratch DEF must fail
+SPLICE_CASE := tests/cases/splice_branch
+.PHONY: eco-splice-bad
+eco-splice-bad:
+	rm -rf $(ECO)/splice_bad && mkdir -p $(ECO)/splice_bad
+	python3 flow/eco_splice.py --patched $(SPLICE_CASE)/patched.def --routed $(SPLICE_CASE)/routed.def \
+	  --nets $(SPLICE_CASE)/nets.txt --branches $(SPLICE_CASE)/branches.txt --output $(ECO)/splice_bad/good.def
+	grep -A1 -F "NEW Metal2 ( 10000 0 ) Via2_YX" $(ECO)/splice_bad/good.def | grep -qF "NEW Metal3 ( 10000 0 ) ( * 5000 )"
+	! python3 flow/eco_splice.py --patched $(SPLICE_CASE)/patched.def --routed $(SPLICE_CASE)/unrouted.def \
+	  --nets $(SPLICE_CASE)/nets.txt --branches $(SPLICE_CASE)/branches.txt --output $(ECO)/splice_bad/bad.def \
+	  > $(ECO)/splice_bad/bad.log 2>&1
+	grep -F "the branch of a has no route" $(ECO)/splice_bad/bad.log
+
 # the kit's extra DRC rules on the changed top's GDS, as drc-extra on the base
 .PHONY: drc-extra-eco
 drc-extra-eco: eco-top eco-synth

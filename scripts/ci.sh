@@ -40,6 +40,7 @@ step floorplan-bad make check-floorplan-bad
 step power-bad make power-check-bad
 step eco-bench make eco-ci
 step eco-layers-bad make eco-layers-bad
+step eco-splice-bad make eco-splice-bad
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -16,6 +16,12 @@ foreach line [split [read $list] "\n"] {
   if {[llength $line] > 0 && ![string match tie_* [lindex $line 0]]} { lappend changed [lindex $line 0] }
 }
 close $list
+# nets that keep their wires and gain a branch
+set list [open $build/eco_branches.txt r]
+foreach line [split [read $list] "\n"] {
+  if {[llength $line] > 0} { lappend changed [lindex $line 0] }
+}
+close $list
 
 # paths through the change's nets, slow corner for setup and fast for hold
 foreach name $changed {

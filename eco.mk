@@ -143,9 +143,12 @@ eco-report: $(TOP_ECO)/final.odb scripts/eco_report.tcl
 antenna-strict-eco: eco-top
 	scripts/antenna_strict.sh $(TOP_ECO)/final.gds rcw_top $(ANTENNA_DIR)_eco
 
-# the wires and vias that the change adds, in the window of the spine that holds them (doc/images/rcw_top_eco.png)
+# the wires and vias that the change adds, in the window of the spine that holds them (doc/images/rcw_top_eco.png),
+# and the antenna load's branch (doc/images/rcw_top_eco_antenna.png)
 .PHONY: eco-picture
 eco-picture: $(TOP)/final.gds $(TOP_ECO)/final.gds scripts/eco_picture.py
 	mkdir -p $(BUILD)/pictures
 	klayout -zz -r scripts/eco_picture.py -rd base=$(TOP)/final.gds -rd changed=$(TOP_ECO)/final.gds -rd lyp=$(KIT)/sg13g2.lyp \
 	  -rd png=$(BUILD)/pictures/rcw_top_eco.png -rd box=1400,1480,2300,1840 -rd width=900 -rd height=360
+	klayout -zz -r scripts/eco_picture.py -rd base=$(TOP)/final.gds -rd changed=$(TOP_ECO)/final.gds -rd lyp=$(KIT)/sg13g2.lyp \
+	  -rd png=$(BUILD)/pictures/rcw_top_eco_antenna.png -rd box=2530,1530,2610,1570 -rd width=800 -rd height=400

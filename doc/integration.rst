@@ -497,11 +497,12 @@ Revision 0x02 changes only the masks of Metal1 to Metal5 and Via1 to
 Via4, with the metal fill of Metal2 to Metal4 drawn anew where its wires
 pass (``make eco-layers``); every layer up to and including Cont, the
 Activ and GatPoly fill, and TopMetal1, TopMetal2 and their vias are
-unchanged. It uses 7 of the top's 376 spare cells, all in the spine next
-to the register file and the input port: the flip-flop, the NAND, the
-and-or-invert gate and the inverter of group 24, and the muxes of groups
-22, 23 and 24. 369 spares are left, among them 46 flip-flops and 44
-muxes. The partitions' spares are all unused. Scan chain 75 (bit 75 of the
+unchanged. It uses 8 of the top's 376 spare cells: for its function the
+flip-flop, the NAND, the and-or-invert gate and the inverter of group 24
+and the muxes of groups 22, 23 and 24, all in the spine next to the
+register file and the input port; and in release 1.6 the inverter of
+group 28, whose input is an antenna load on ``net39583`` and whose output
+is open. 368 spares are left, among them 46 flip-flops and 44 muxes. The partitions' spares are all unused. Scan chain 75 (bit 75 of the
 scan ports) holds 282 flip-flops in revision 0x02 against 281 in revision
 0x01.
 

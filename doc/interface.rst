@@ -441,6 +441,10 @@ so both come from the same base layers.
        Where requests meet states
 
 Every other register, port and cycle is the same in both revisions.
+Releases 1.5 and 1.6 are both revision 0x02: release 1.6 differs from
+release 1.5 only by a spare inverter's input joined to one net as an
+antenna load (Physical design, section Metal-only change), which changes
+no function.
 
 Partition ports
 ---------------

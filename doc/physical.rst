@@ -1416,12 +1416,21 @@ deck then reads 74.4 at ``rebuffer39584`` and 82.8 at the spare's input
 low). The stage finds the net from partition 3's pin and stops where the
 inverter pair is not built as expected.
 
+.. image:: images/rcw_top_eco_antenna.png
+   :width: 800
+   :alt: the antenna load's branch, on Metal4 down from the net's Metal3 and on Metal3 east to the spare
+
+The second picture of ``make eco-picture`` (T67) shows the branch between
+x 2530 and 2610 µm and y 1530 and 1570 µm: from the net's Metal3 wire
+beside ``rebuffer39584`` (top left) down on Metal4 and east on Metal3 to
+the spare's input (right); the short wires at the right edge are the
+rerouted tie net that the spare's input left.
+
 The register's clock pin joins ``clknet_leaf_62_clk_core``, the ungated
 leaf of ``framing[0]``, which then drives 8 sinks, the fanout limit; with
-the added load the leaf's sinks keep at least +0.147 ns of hold at their D
-and SCD pins at the fast corner (``make eco-report``, T66), against
-+0.05 ns. Its
-reset pin joins the nearest reset net of the register file with room
+the added load the leaf's sinks keep at least +0.146 ns of hold at their D
+and SCD pins at the fast corner (``make eco-report``, T67), against
++0.05 ns. Its reset pin joins the nearest reset net of the register file with room
 (``net41984``), and it sits in scan chain 75 between ``framing[0]`` and
 ``framing[1]``, on the same leaf, so no lockup latch is needed. The stage
 walks the chain from port to port and prints its length, 282 flip-flops
@@ -1434,9 +1443,9 @@ of its net, so no spare buffer repeats a net. The longest new net is
 register file's group, whose wire delay is 0.003 ns at the slow corner
 (``make eco-report``). The path from ``fft_sof`` to the new register has
 1.456 ns of setup slack at the slow corner. The register port's core-side reset,
-which ``commit_wait`` now joins, keeps 4.171 ns of recovery slack at the
+which ``commit_wait`` now joins, keeps 4.172 ns of recovery slack at the
 slow corner and 0.365 ns of removal slack at the fast corner at its
-sinks (``make eco-report``, T66).
+sinks (``make eco-report``, T67).
 
 .. image:: images/rcw_top_eco.png
    :width: 900
@@ -1444,7 +1453,7 @@ sinks (``make eco-report``, T66).
 
 The picture (``make eco-picture``, ``scripts/eco_picture.py``) shows the
 wires and vias that the change adds between x 1400 and 2300 µm and y 1480
-and 1840 µm, on the main build (T66): the stray beat's net routed again
+and 1840 µm, on the main build (T67): the stray beat's net routed again
 from the input port's gate in the west, and the new nets about the
 register file in the east. The partitions lie above and below.
 
@@ -1469,9 +1478,10 @@ net's wires become fixed wires of the net itself, its other pins leave it,
 and a pin of the session placed on the net's own Metal3 or Metal4 wire
 nearest to the spare is the branch's other end; the router then lays only
 the branch, and ``flow/eco_splice.py`` adds its wires to all of the net's
-own (``eco_branches.txt``). Routed from the gate's pin instead, the
-branch's first via stood 0.04 µm beside the net's own via on the same
-pin, or the pin had no access point left (two trials of T67).
+own (``eco_branches.txt``). The route stage lays all the change's nets
+in one session, so release 1.6, which adds the antenna load, has its
+other changed nets routed anew as well: their wires differ from release
+1.5's, on the same layers.
 
 The changed nets are 31: 7 new nets from the spares' outputs, 9 nets of
 the base logic that gain or lose a pin (``net39583`` among them, which
@@ -1501,7 +1511,7 @@ bars, then the own checks on the changed top (``make eco-checks``), and
 ``make drc-extra-eco`` the kit's extra rules. ``make eco-layers`` lists the
 mask layers that differ between the base's and the changed GDS and fails
 where a layer below Metal1, its fill or a placed cell differs (``make
-eco-layers-bad``). In T66 Metal1 to Metal5, Via1 to Via4 and the Metal2 to
+eco-layers-bad``). In T66 and T67 Metal1 to Metal5, Via1 to Via4 and the Metal2 to
 Metal4 fill differ, and no other layer.
 
 A later change follows the same steps: patches in ``eco/`` with a review

@@ -1193,3 +1193,33 @@ runs are in the files named in the last column.
      - 0 (the partitions black boxes, passed in their own run)
      - drc PASS, 862 rules with density, 2,530 s
      - release_r13.txt
+   * - A12
+     - top
+     - scripts/antenna_strict.sh on release 1.4's top GDS of a new main build (ANTENNA_THREADS=8; its layout files equal to R13's), after a measurement of the same GDS read 235 on TopMetal1 at rebuffer39584/A; then the deck with its bar at 100 on a window of the GDS around net39583
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - ANTENNA PASS: 29 rules, 0 markers, 2,110 s; on the window sum_m1_tm1 194.0 at rebuffer39584/A, the same as the router's check (194.00): the fault is not seen by the project's checks
+     - closure.rst
+   * - T67
+     - top
+     - revision 0x02 with an antenna load on net39583 (spare_28_inv_2's input, by a branch that keeps the net's wires), on the main build: make eco-top, the sign-off command with --only slack,electrical,frozen, make eco-layers, make eco-report, the strict deck on the GDS and, with its bar at 20, on a window around the net
+     - +0.535
+     - 0
+     - +0.060
+     - 
+     - 0 in the router's check
+     - frozen 12 of 12, slack and electrical PASS; 31 changed nets, one of them a branch; strict deck (A13) ANTENNA PASS, 29 rules, 0 markers, 2,080 s; on the window sum_m1_tm1 74.4 at rebuffer39584/A and 82.8 at the spare's input; the path through the net +6.375 ns setup (+6.423 before); leaf sinks' hold +0.146 ns; reset recovery +4.172, removal +0.365 ns; only Metal1 to Metal5, Via1 to Via4 and metal fill differ; not a release
+     - closure.rst
+   * - A13
+     - top
+     - scripts/antenna_strict.sh on T67's changed top GDS on the main build (ANTENNA_THREADS=6)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - ANTENNA PASS: 29 rules, 0 markers, 2,080 s
+     - closure.rst

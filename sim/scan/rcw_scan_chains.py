@@ -172,8 +172,11 @@ def scan_successors(modules, module, net):
                 found.append(("child", (instance, master, pin), inversions))
             elif FOLLOW_CELLS.match(master) and pin == "A":
                 _, pins = pins_of(module, instance)
-                output = pins.get("X", pins.get("Y"))[0]
-                pending.append((output, inversions + master.startswith("sg13g2_inv")))
+                output = pins.get("X", pins.get("Y"))
+                if output is None:
+                    # an open output (a spare's input used as an antenna load) reaches no scan input
+                    continue
+                pending.append((output[0], inversions + master.startswith("sg13g2_inv")))
     return found
 
 

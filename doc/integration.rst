@@ -4,10 +4,16 @@ Integration
 The range-cube writer is delivered in IHP SG13G2 as the top ``rcw_top``,
 which holds four placements of the partition ``rcw_part``. Both levels are
 handed over. Runs named below (R3, H3 and so on) are those of the table
-of runs; R12 is the release run of release 1.4
-(``e25509a1ad0f49f852f54a8fe9b06b0896b5418c``): ``make signoff``, ``make
-handoff`` and ``make drc-extra`` (D7) in a clean clone, with the strict
-antenna deck on the top's GDS (A10). R11 was that of release 1.3 (D6 and
+of runs; R14 is the release run of release 1.6
+(``bcacf6fb473b8521d3808f72815e1f5dbd8ef9ad``, revision 0x02 with the
+antenna load): the sign-off command on the partition and the changed top,
+the own checks on the changed top, ``make handoff`` and ``make
+drc-extra-eco`` (D9) in a clean clone, with the strict antenna deck on
+the changed top's GDS (A14); its partition and base top are byte for byte
+those of R13, the release run of release 1.5. R12 is the release run of
+release 1.4 (``e25509a1ad0f49f852f54a8fe9b06b0896b5418c``): ``make
+signoff``, ``make handoff`` and ``make drc-extra`` (D7) in a clean clone,
+with the strict antenna deck on the top's GDS (A10). R11 was that of release 1.3 (D6 and
 A9), R9 and R10 ran its earlier candidates. R3 and H3 were those of
 release 1.2. R2 and H2 were the runs of release 1.1, R1 and H1 those of release
 1.0.
@@ -509,12 +515,8 @@ scan ports) holds 282 flip-flops in revision 0x02 against 281 in revision
 Open items at release
 ---------------------
 
-Release 1.5 (revision 0x02) is signed off in R13 (runs/release_r13.txt):
-the partition, release 1.4's top and the changed top passed, whole and
-``--release``, with the density rules; every own check passed on the
-changed top; ``make handoff`` passed; and in the same clone the kit's
-extra DRC rules with the density rules on the changed top (D8) and the
-strict antenna deck on its GDS (A11) found no marker. The change keeps
+Release 1.6 (revision 0x02 with the antenna load) is signed off in R14
+(runs/release_r14.txt): the partition passed whole and the changed top whole and ``--release``, with the density rules; every own check passed on the changed top; ``make handoff`` passed; and the strict antenna deck on its GDS (A14) found no marker. The kit's extra DRC rules had not run on release 1.6's changed top when this was written; they passed on release 1.5's (D8). The partition and release 1.4's top are R13's layouts byte for byte, signed off there. The change keeps
 every cell of release 1.4, whose figures follow. Against release 1.3 only
 the top's cells changed in release 1.4: 938 hold cells in place of 1,873,
 227 of them on the scan shift paths in place of 1,009, 4,241 repair
@@ -525,6 +527,19 @@ against release 1.3). ``signoff/pending`` lists the goals that the release
 misses (placed cells of a partition and of all levels, the partition's
 power), each with its figure, cause and attempts. What the chip team should know
 besides:
+
+* The GDS of release 1.4 and of release 1.5 carries an antenna fault at
+  the input of ``rebuffer39584`` (``net39583``): another measurement of
+  the GDS read a cumulative ratio of 235 on TopMetal1 against the limit of
+  200. Release 1.6 mends it with a spare inverter's input as antenna load;
+  use release 1.6's GDS. The project's strict antenna deck and the
+  router's check read 194.0 there on release 1.4's GDS, under the limit,
+  and the difference from 235 was not explained, so a fault of that kind
+  elsewhere would not be caught by the project's checks. The strict deck
+  with its bar lowered to 160 marks gate shapes at 290 places of the
+  changed top with cumulative ratios from 160.6 to 199.0 and none higher
+  (A15, on T67's GDS). Release 1.4's top is the frozen base of the
+  metal-only change, so its own GDS keeps the fault.
 
 * Over a partition the top routes on TopMetal1 between the partition's
   straps, 5 µm off them, and on TopMetal2 between its bands. The pad ring

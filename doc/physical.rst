@@ -1511,7 +1511,8 @@ bars, then the own checks on the changed top (``make eco-checks``), and
 ``make drc-extra-eco`` the kit's extra rules. ``make eco-layers`` lists the
 mask layers that differ between the base's and the changed GDS and fails
 where a layer below Metal1, its fill or a placed cell differs (``make
-eco-layers-bad``). In T66 and T67 Metal1 to Metal5, Via1 to Via4 and the Metal2 to
+eco-layers-bad``); ``make eco-splice-bad`` holds the splice of a branch to
+a small case, in which a branch without a route must stop it. In T66 and T67 Metal1 to Metal5, Via1 to Via4 and the Metal2 to
 Metal4 fill differ, and no other layer.
 
 A later change follows the same steps: patches in ``eco/`` with a review

@@ -1223,3 +1223,33 @@ runs are in the files named in the last column.
      - 0
      - ANTENNA PASS: 29 rules, 0 markers, 2,080 s
      - closure.rst
+   * - A15
+     - top
+     - the strict deck with its bar for nets without a diode lowered from 200 to 160, on T67's changed top GDS (4 threads), to see how near other gates come to the bar
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,173 markers, gate shapes at 290 places (rounded to 1 µm), cumulative ratios from 160.6 to 199.0, none at 200 or more; 2,147 s
+     - closure.rst
+   * - R14
+     - top
+     - release run in a clean clone of bcacf6fb473b8521d3808f72815e1f5dbd8ef9ad (revision 0x02 with the antenna load): make top eco-top eco-synth; the partition's whole run with --record; the changed top's whole run with --record, its --release run, make eco-checks and make handoff; the scan shift check again at df2a936c664330f36882fcb6393fbb797c1fd21f (release 1.6), which mends the scan chain tracer; every layout file byte for byte T67's, the partition's and the base top's R13's
+     - +0.837, +0.535
+     - 0
+     - +0.086, +0.060
+     - 
+     - 0
+     - SIGNOFF PASS for the partition (29 checks whole) and the changed top (whole: 32, with frozen, goals with 0 cells added, removed, moved or resized and 36 nets rerouted, faults 3 of 3, mutants 29/30 and 17/20; --release: 33 checks PASS); 83.52 mW, drop 0.201%; a first whole run of the changed top, started beside the partition's, failed lvs for want of the partition's sign-off and was stopped; own checks on the changed top PASS: flat timing (+0.511 / +0.069 ns, with fill +0.377 / +0.070), four-state, MBIST with both fault polarities, power check (0.301%), scan shift (16 and 96 chains) once the tracer was mended (at bcacf6f it stopped with a TypeError on the antenna load's open output); make handoff PASS, Liberty within 0.047 ns; the record renewed the changed top's rows of runs/signoff.csv
+     - release_r14.txt
+   * - A14
+     - top
+     - scripts/antenna_strict.sh on R14's changed top GDS in its clone (ANTENNA_THREADS=4), after R14's partition run, beside the changed top's first whole run
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - ANTENNA PASS: 29 rules, 0 markers, 2,402 s
+     - release_r14.txt

@@ -44,8 +44,8 @@ rcw_top_eco,exceptions,15
 rcw_top_eco,hold_slack_ns,0.060291
 rcw_top_eco,max_delays_ns,9.708
 rcw_top_eco,period_ns,9.708
-rcw_top_eco,power_mw,83.5232
-rcw_top_eco,setup_slack_ns,0.535206
+rcw_top_eco,power_mw,83.5236
+rcw_top_eco,setup_slack_ns,0.535205
 rcw_top_eco,synth_cells,17620
 rcw_top_eco,timed_endpoints,59056
-rcw_top_eco,wire_length_um,3.75544e+06
+rcw_top_eco,wire_length_um,3.75547e+06

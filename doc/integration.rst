@@ -516,7 +516,7 @@ Open items at release
 ---------------------
 
 Release 1.6 (revision 0x02 with the antenna load) is signed off in R14
-(runs/release_r14.txt): the partition passed whole and the changed top whole and ``--release``, with the density rules; every own check passed on the changed top; ``make handoff`` passed; and the strict antenna deck on its GDS (A14) found no marker. The kit's extra DRC rules had not run on release 1.6's changed top when this was written; they passed on release 1.5's (D8). The partition and release 1.4's top are R13's layouts byte for byte, signed off there. The change keeps
+(runs/release_r14.txt): the partition passed whole and the changed top whole and ``--release``, with the density rules; every own check passed on the changed top; ``make handoff`` passed; and the strict antenna deck on its GDS (A14) found no marker. In the same clone the kit's extra DRC rules with the density rules on the changed top (D9) found no marker. The partition and release 1.4's top are R13's layouts byte for byte, signed off there. The change keeps
 every cell of release 1.4, whose figures follow. Against release 1.3 only
 the top's cells changed in release 1.4: 938 hold cells in place of 1,873,
 227 of them on the scan shift paths in place of 1,009, 4,241 repair

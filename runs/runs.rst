@@ -1253,3 +1253,13 @@ runs are in the files named in the last column.
      - 0
      - ANTENNA PASS: 29 rules, 0 markers, 2,402 s
      - release_r14.txt
+   * - D9
+     - top
+     - make drc-extra-eco (signoff run signoff/rcw_top_eco_drc.toml --only drc -j 4, the extra rules and density) in R14's clone after its --release run, alone on the machine
+     - 
+     - 
+     - 
+     - 
+     - 0 (the partitions black boxes, passed in their own run)
+     - drc PASS, 5,441 s
+     - release_r14.txt
